@@ -1,0 +1,914 @@
+.. ----------------------------------------------------------------
+.. specification.rst  Pokhara-TTM design specification
+.. ----------------------------------------------------------------
+
+===========================
+Pokhara-TTM specification
+===========================
+
+Pokhara-TTM merges the photon time tags of a four-beam photon-counting
+altimeter into one time-ordered stream of 64-bit records. Four front-end
+TDC links deliver up to 100 million words per second. Each of four beam
+partitions extends, calibrates, tags and gates its hits and stores the
+survivors in four channel FIFOs. A merge tree in each partition and one
+at the top issue one record per core cycle into an output link that
+carries 25 million records per second. The chip is built in IHP SG13G2
+with the kit's standard cells, SRAMs and I/O pads, at 118 MHz (core_clk,
+8.474 ns).
+
+What is seen at the pins, the partition ports and the registers, and the
+order rule of the merge, are given in the Pokhara-TTM interface
+specification. This document gives the implementation behind them and
+derives its main sizes. Where a figure is a planning estimate it says so,
+and the measured value is recorded in the run records.
+
+
+1 Design and data flow
+======================
+
+A word travels through the chip in the steps below, one link per beam
+(link n feeds u_beamn).
+
+==========================  =============  ==========================================================
+Step                        Clock          Work
+==========================  =============  ==========================================================
+lane capture                fe_clkn        eight lanes and valid captured on the falling edge
+word assembly               fe_clkn        four beats form a 32-bit word, framing checked
+link FIFO                   fe_clkn to     eight words, Gray-coded pointers
+                            core_clk
+shot unit                   core_clk       markers grouped across links, group number on in_shot
+beam pipeline               core_clk       decode, extend, calibrate, correct, tag, gate, admit
+channel FIFO                core_clk       512 words per channel, two-port SRAM
+prefetch and beam tree      core_clk       three 2:1 nodes, one record per cycle
+partition port              core_clk       registered on both sides, four-entry buffer at the top
+top tree                    core_clk       three 2:1 nodes over the four beams
+output FIFO                 core_clk to    32 records of 64 bits
+                            rec_clk
+serializer                  rec_clk        four beats of 16 lanes per record
+==========================  =============  ==========================================================
+
+Hits arrive faster than the output link can carry them. The channel
+FIFOs absorb the difference, and above the FIFO watermark out-of-gate
+hits are dropped and counted first, so that in-gate hits reach the
+output. The merge never releases a record ahead of one that could still
+arrive with a smaller key. Every node input therefore shows a key at all
+times, either a record or a bound below every record still to come from
+that input.
+
+
+2 Levels and partitions
+=======================
+
+The design has two levels. The beam partition is hardened once and
+placed four times, with no parameter override. Each copy learns its beam
+number from the tied input beam_id[1:0].
+
+========  ======  ===========================================  =================  =============  ========
+Level     Copies  Contents                                     Planned cells      Signal layers  Supply
+========  ======  ===========================================  =================  =============  ========
+ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       Metal1 to      TopMetal2
+                  top merge, output FIFO and serializer, SPI                      TopMetal1
+                  registers, BIST sequencer, reset and clock
+                  wrappers
+ttm_beam  4       word decode, coarse extension, calibration,  about 13,000       Metal1 to      TopMetal1
+                  tagging, range gates, drop policy, four                         Metal5
+                  channel FIFOs, beam merge tree, beam
+                  registers, BIST collar
+========  ======  ===========================================  =================  =============  ========
+
+The copies are u_beam0 to u_beam3. The number of range gates per
+channel, GATES, is the sizing parameter. It is planned at 4 and may be
+set from 2 to 8 after the first synthesis, to bring each beam nearest
+13,000 cells. Each gate holds 47 register bits per channel (start and
+stop of 23 bits, and an enable), so one step of GATES moves 188 flip-flops
+per beam.
+
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
+----------
+
+All clocks enter by pads and are asynchronous to each other, except
+out_fclk, which is rec_clk forwarded.
+
+============  ============  ===========  ====================================================
+Clock         Pad edge      Period (ns)  Registers
+============  ============  ===========  ====================================================
+core_clk      north         8.474        partitions, link FIFO read sides, shot unit, merge,
+                                         output FIFO write side, SPI, BIST
+fe_clk0..3    west (0, 1)   10.0         lane capture, word assembly, link FIFO storage and
+              south (2, 3)               write side
+rec_clk       east          10.0         output FIFO read side, serializer, output registers
+out_fclk      east          10.0         none, generated from rec_clk at its output port
+============  ============  ===========  ====================================================
+
+The lanes are captured on the falling edge of their link's clock. The kit
+has no negative-edge flip-flop, so the receiver's clock wrapper inverts
+fe_clkn, and the input delays are written against the falling edge.
+
+3.2 Modes
+---------
+
+There are two modes, func and shift, each with its own constraints. In
+shift every clock pad is driven at 25 MHz (40 ns), scan_en and test_mode
+are 1, and the reset pin drives every domain's reset directly. Setup
+uncertainty is 3% of each period (0.255 ns on core_clk, 0.3 ns on the
+10 ns clocks, 1.2 ns in shift) and hold uncertainty is 50 ps.
+
+3.3 What each reset does
+------------------------
+
+The chip has one reset pin and nine soft resets in the top CTRL register.
+A soft reset bit holds its logic in reset while it is 1. The following
+table gives what each reset clears when it acts alone.
+
+======================  ============================================  ==============================================
+Reset                   Clears                                        Keeps
+======================  ============================================  ==============================================
+rst_n (pin)             every register of every domain, all top and   SRAM contents (a FIFO's words are lost with
+                        beam registers, counters and pointers         its pointers)
+link soft reset n       link n capture and assembly (fe_clkn), both   the shot unit, beam n and every other link
+(CTRL[n])               sides of its link FIFO, its forwarding stage
+beam soft reset b       every register of u_beamb, so its CTRL is     the top's port buffer for beam b, the SRAM
+(CTRL[4+b])             0 and the beam is disabled after release      contents, the other beams
+output path             serializer and output registers (rec_clk),    the merge, which waits while the write side
+(CTRL[8])               both sides of the output FIFO                 refuses writes
+======================  ============================================  ==============================================
+
+rst_n is asserted asynchronously in every domain and released in each
+through a two-stage synchronizer, on the second or third rising edge of
+that domain's clock after rst_n rises. A domain whose clock is stopped
+enters reset all the same and leaves it two edges after its clock starts.
+Because the output registers are cleared asynchronously, the record on
+the output link when rst_n falls is cut at an arbitrary point, and the
+recorder must treat it as lost.
+
+A link soft reset enters the fe_clkn side through a reset synchronizer
+and the core side on the next core_clk edge. Words in the receiver and
+the link FIFO are lost. After release the assembler waits for an idle
+beat, and the top sends one resynchronisation word to beam n before any
+word of the link, so the beam waits for its next marker.
+
+A beam soft reset drives the partition's rst_n port. While it is
+asserted, the top reads the beam's link FIFO as usual but does not
+forward the words, and it refuses register accesses to the beam. The
+records already in the top's port buffer for the beam merge normally.
+The beam shows the no-bound flag on its port, so it holds no other beam
+back.
+
+The output path reset follows a handshake, so that a record can be cut
+short but never altered. The request is raised in core_clk, and from that
+cycle the output FIFO's write side refuses writes and the top root waits.
+The request crosses to rec_clk through a two-stage synchronizer. On the
+next rec_clk edge out_valid goes low, and on the edge after it the
+serializer, the output registers and the FIFO read side clear
+synchronously and an acknowledge is raised. The acknowledge crosses back
+to core_clk, where the write side clears. Release runs the same way. The
+rec_clk side leaves reset once the release has crossed, and the write
+side accepts writes once the lowered acknowledge has crossed back. The
+records in the output FIFO are lost. After release out_valid stays low
+for at least one beat before the first record. If rec_clk is stopped the
+request is never acknowledged and the write side keeps refusing, which
+holds the merge until rst_n or the clock returns.
+
+3.4 Ports in reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+port behaviour in reset is listed below.
+
+================================  ================================================================
+Port                              Behaviour while the logic behind it is in reset
+================================  ================================================================
+lanes of link n                   beats are ignored, nothing is written into the link FIFO
+link FIFO read side               shows empty
+beam word port (in_word)          the top holds in_valid low for a beam in reset
+beam register port (cfg)          the top raises no cfg_sel to a beam in reset and ends an access
+                                  in progress when the reset is asserted, and the SPI access reads
+                                  0, has no effect and sets top STATUS[13]
+beam record port (rec_*)          a beam in reset drives rec_valid 0 and the no-bound flag, and
+                                  the top drives rec_ready 0 to a beam in reset and to every beam
+                                  while its own core domain is in reset
+output FIFO write side            refuses writes while the output path is in reset
+SPI                               frames are ignored while the core domain is in reset
+BIST sequencer                    a start is refused unless every beam is out of reset and disabled
+================================  ================================================================
+
+A transfer is accepted in the first cycle after the logic behind the port
+leaves reset. The beam takes a word in the first cycle after its rst_n
+rises (it is disabled then, so it drops and counts the word), and it
+answers a cfg access that starts in that cycle. An SPI frame is accepted
+when spi_cs_n falls after the core domain has left reset, which is at
+most three core_clk cycles after rst_n rises. A link accepts beats from
+the first idle beat after its fe_clkn side has left reset.
+
+3.5 Minimum reset lengths
+-------------------------
+
+Each reset must be held for at least the length in the table, counted in
+cycles of the slowest clock that it clears.
+
+======================  =====================  ==================  =========
+Reset                   Slowest clock cleared  Minimum length      Time
+======================  =====================  ==================  =========
+rst_n                   fe_clkn, rec_clk       2 cycles            20 ns
+link soft reset n       fe_clkn                2 cycles            20 ns
+beam soft reset b       core_clk               4 cycles            33.9 ns
+output path             rec_clk                8 cycles            80 ns
+======================  =====================  ==================  =========
+
+The lengths are derived as follows.
+
+rst_n clears every register through its asynchronous reset, so entering
+reset needs no clock edge and is unaffected by a stopped clock. The pulse
+must cross the pad and the reset tree (planning estimate 3 ns at the slow
+corner) and meet the flip-flops' minimum reset pulse width (below 1 ns).
+Every transfer between clocks (the Gray pointers of the link and output
+FIFOs, the output path handshake) is cleared at both ends at once, so
+none can be left half done. Two cycles of a 10 ns clock cover this with
+margin.
+
+A link soft reset enters its fe_clkn side without a clock edge and its
+core side on the next core_clk edge, within 8.474 ns. From then on both
+pointers and both pointer synchronizers are clear. Two fe_clkn cycles
+cover the core side's entry with one cycle to spare.
+
+A beam soft reset must clear the partition port's credit loop, which is
+four core_clk cycles long (section 11.3). Held for four cycles, every
+credit that the top granted before the reset has expired from the top's
+count of records in flight when the beam leaves reset, so the beam starts
+with no credit outstanding.
+
+The output path reset must complete its handshake. The request reaches
+rec_clk within three rec_clk edges (one edge of phase and two of
+synchronizer), out_valid falls on the fourth edge, and the logic clears
+on the fifth. The acknowledge reaches core_clk within three core_clk
+cycles (25.4 ns, less than three rec_clk cycles). The total is under
+eight rec_clk cycles. The core side holds the request until it is
+acknowledged, so a shorter request is stretched to this length.
+
+Soft resets are written over SPI, so the shortest soft reset that the
+pins can produce is two back-to-back writes of CTRL, one frame apart
+(56 spi_sclk periods, 5.6 us at 10 MHz). This exceeds every minimum in
+the table, and the soft resets are tested at that length.
+
+3.6 Overlapping resets
+----------------------
+
+Each domain leaves reset when the last reset covering it is released. The
+resets overlap as follows.
+
+* rst_n clears CTRL, so it ends every soft reset, and a soft reset cannot
+  be written while rst_n holds the core domain.
+* rst_n during an output path handshake clears both of its sides at
+  once, and the path leaves reset with the rec_clk domain.
+* A link soft reset and the soft reset of its beam are independent. A
+  resynchronisation word that falls due while the beam is in reset is not
+  delivered, because the beam waits for a marker after its own reset.
+* A link FIFO read side, covered by rst_n and its link soft reset, leaves
+  reset when both are released.
+
+
+4 Beam pipeline
+===============
+
+4.1 Stages
+----------
+
+The beam pipeline processes one word at a time, in order, and never
+stalls. The link delivers at most one word every four core_clk cycles,
+because a word takes 40 ns on the link. The stages are listed below, and
+the function of each is given in the Pokhara-TTM interface specification,
+section 6.1.
+
+=========  ================================================================
+Stage      Implementation note
+=========  ================================================================
+decode     type, channel, coarse and fine fields registered from in_word
+extend     a 40-bit coarse count, whose upper bits increment when the
+           21-bit coarse count falls
+calibrate  read of {channel, fine} from the 512 x 16 calibration SRAM,
+           with DOUT straight into a register
+correct    T = {coarse, fraction} less the channel or marker delay
+tag        shot number and TOF, or for a marker the shot register loaded
+           from in_shot and its T stored
+gate       in_gate from the GATES start and stop registers of the channel
+admit      drop policy and channel FIFO write
+=========  ================================================================
+
+The pipeline reads the calibration SRAM at most once every four cycles,
+so an SPI access to the table finds a free cycle within four cycles. The
+pipeline has priority.
+
+4.2 Shot numbers and markers
+----------------------------
+
+Shot numbers are chip-wide. One laser fire reaches all four TDCs, so the
+top's shot unit groups the markers of the enabled links as they leave
+the link FIFOs. A marker that finds no open group opens group n+1 and
+starts a window of SHOT_WINDOW core_clk cycles, and the markers of the
+other links within the window join it. Each marker reaches its beam with
+its group number on in_shot[31:0], which otherwise carries the latest
+group. The shot unit sits in the north strip, and each link's core side
+delays its words by the fixed round trip to the shot unit, so that a
+marker and its group number arrive together.
+
+The top sends a resynchronisation word (type 11, bits [29:0] zero) to a
+link's beam after the link's soft reset is released, after the link
+loses framing, and when a group window closes without the marker of an
+enabled link (counted in MISSED_GROUP[n]). Reserved words from the link
+reach the beam as type 10. After a resynchronisation word, after its own
+reset and after CTRL.enable rises, a beam drops and counts hits
+(CNT_NO_MARKER) until its next marker, with its bound at
+{in_shot[7:0], 0, 0}. No beam can then tag a hit with the shot or
+marker time of a fire whose marker it missed.
+
+4.3 Admission, enable and drain
+-------------------------------
+
+Clearing CTRL.enable stops the input. New words are dropped and counted
+at the beam input (CNT_DISABLED), while the words already in the pipeline
+complete and the queued records merge normally. Once the pipeline is
+empty, every empty channel shows the no-bound flag, so the beam's last
+records leave without waiting for a bound. STATUS.drained rises when the
+beam holds no word or record, and calibration and delay writes are then
+accepted. Re-enabling waits for a marker.
+
+Calibration and delay writes are refused while the beam is enabled or
+undrained, because the bound of section 5.3 rests on a fixed table and
+fixed delays. Gates and the watermark may change at any time, because
+they change which hits are kept and never a key.
+
+
+5 Merge trees
+=============
+
+5.1 Keys and nodes
+------------------
+
+The FIFO word is the merge key, {shot[7:0], tof[22:0], in_gate}. The
+order rule (the modular compare, the stale rule, ties and the no-bound
+flag) is given in the Pokhara-TTM interface specification, section 4.
+
+A 2:1 node compares its two input keys. If the smaller belongs to a
+record, the node moves that record into its own two-entry output buffer
+and pops that input, all in one cycle. If the smaller key is a bound, the
+node waits. The output shows the oldest buffered record, or, with the
+buffer empty, the smaller of the two input keys as the node's own bound.
+This compare, select and pop loop cannot be pipelined. It holds a key
+multiplexer, a 32-bit compare with the stale check, and the select and
+pop (planning estimate 4 ns at the slow corner, against 8.474 ns).
+
+The node moves a record whenever its buffer holds fewer than two at the
+start of the cycle, without looking at the pop from downstream in the
+same cycle. Two entries then sustain one record per cycle, and no
+combinational path joins the loops of two nodes.
+
+5.2 Channel heads
+-----------------
+
+Each channel FIFO feeds its node through a prefetch buffer. A channel
+input shows one of the following, in order of precedence.
+
+* The head of its prefetch buffer, when it holds a record.
+* The key that the channel last released, as a bound, when a read is in
+  flight and the prefetch buffer is empty.
+* The no-bound flag, when the FIFO is empty, no read is in flight, the
+  pipeline holds no word, and CTRL.flush is 1 or CTRL.enable is 0.
+* The beam's bound otherwise.
+
+The key last released is a valid bound for the word in flight only while
+the channel's calibration table is non-decreasing in the fine code, as a
+code-density calibration is. The table loaded over SPI must meet this.
+
+5.3 Beam bound
+--------------
+
+The beam's bound is taken from the last word that left the pipeline, hit
+or marker. Its TOF is that word's TOF less the largest channel delay
+rounded up to TOF units, less 128 units (one Tc), clamped at zero. Its
+shot is that word's shot and its in_gate bit is 0. After a marker, and
+while the beam waits for a marker, the bound is {in_shot[7:0], 0, 0}.
+
+The derivation is short. The TDC sends words in the order of their raw
+coarse count and fine code, so a later word w of the same beam has a
+coarse count no smaller than that of the last word v. Its calibrated
+time can lie below v's by less than one Tc, since the tables of the
+channels differ. Its correction can remove up to the largest channel
+delay more than v's did. Hence T(w) > T(v) - Tc - max delay, and the
+bound lies below every later key. With in_gate 0 in the bound, and a
+record winning a tie against a bound, a record at the bound's TOF is not
+held back.
+
+5.4 Epochs and stale keys
+-------------------------
+
+A key holds only eight bits of its shot, and the modular compare is exact
+only while the compared keys lie within 127 shots. A stalled output can
+hold records for longer, so their age is tracked in epochs of 64 shots.
+The epoch changes when in_shot[31:6] changes.
+
+Each channel FIFO keeps two snapshots of its write pointer, taken at the
+last two epoch changes. A word read from the FIFO is tagged with the
+number of snapshots that the read pointer has not yet passed, so 0 for a
+word written in the current epoch, 1 for the previous epoch and 2 for an
+earlier one. Entries of the prefetch buffers and node buffers carry the
+tag, which increments at every epoch change and saturates at 2. A record
+with tag 2 is discarded and counted (CNT_DISCARD) when it reaches a node
+input.
+
+A record compared in a beam therefore was written no earlier than the
+start of the previous epoch, and is at most 127 shots behind. Its age,
+in_shot[7:0] less its shot byte modulo 256, is then exact, and the beam
+root rebuilds shot[31:8] from in_shot as the record enters the root's
+output buffer. Records leave the beam with their full shot, and the tag
+ends there.
+
+A beam bound that has lived through two epoch changes without a new word
+is held at 64 shots behind. At the top, where the full shot is known, a
+record 120 or more shots behind is discarded (TOP_DISCARD), and a bound
+120 or more behind is held at 120 behind. This keeps every key compared
+at the top within the compare's 127 shots, with margin.
+
+Within these limits the stale rule of the Pokhara-TTM interface
+specification, section 4, applies. Stale records win and leave first, so
+a node blocked by an old record after a stall is freed.
+
+5.5 Beam tree
+-------------
+
+The beam tree has three nodes, one over channels 0 and 1, one over
+channels 2 and 3, and their root. The root's output buffer drives the
+partition port.
+
+5.6 Partition port
+------------------
+
+The port is registered on both sides. ttm_beam drives rec_valid and
+rec_data[63:0] from its root buffer. While rec_valid is low rec_data
+carries the beam's bound, with rec_data[32] as the no-bound flag. The top
+returns rec_ready from a four-entry buffer per beam, asserted while the
+buffer has room for every record that may already be on its way. The
+depth is derived in section 11.3.
+
+5.7 Top tree, mask and flush
+----------------------------
+
+The top tree has three nodes, one over beams 0 and 1, one over beams 2
+and 3, and the root, which writes the output FIFO. Each top input shows
+the head of its port buffer, or, with the buffer empty, the beam's
+bound.
+
+A beam whose link is dead would hold every other beam back. Clearing its
+bit in BEAM_MASK makes the top ignore its bound, and CTRL.flush lets a
+beam's last records drain after the laser stops. Under a modular compare
+no key value is the largest, so both work through the no-bound flag,
+which loses to every record. A node whose inputs both carry the flag
+passes it on. A record that enters a beam while its channels show
+no-bound may be smaller than a record already released, so the flush is
+set only once the link has stopped.
+
+5.8 Protocol models
+-------------------
+
+The merge protocol is model-checked in Murphi before its RTL is written,
+and make model runs both models outside CI. model/merge_messages.m covers
+the messages between channel heads, beam nodes, the partition port and
+the top nodes, with bounds, stale keys, epoch tags, enable, mask and
+flush. model/node_loop.m follows one node's compare, select and pop loop
+and the prefetch cycle by cycle. They check ownership, data, order and
+deadlock at the smallest size at which requests collide, and each
+counterexample becomes a bench case in +test=model_cases.
+
+
+6 Memories
+==========
+
+The memories below are used, each behind a wrapper. Every SRAM ties A_DLY
+and B_DLY to 1 and uses its own BIST port for the BIST collar.
+
+==================  =================================  ======  ====================  ===================
+Memory              Implementation                     Count   Clocks                Macro size (um)
+==================  =================================  ======  ====================  ===================
+calibration table   RM_IHPSG13_1P_512x16_c2_bm_bist    4       core_clk              236.80 x 191.34
+channel FIFO        RM_IHPSG13_2P_512x32_c2_bm_bist    16      core_clk, both ports  685.49 x 219.77
+link FIFO           flip-flops, 8 x 32                 4       fe_clkn write,
+                                                               core_clk read
+output FIFO         flip-flops, 32 x 64                1       core_clk write,
+                                                               rec_clk read
+==================  =================================  ======  ====================  ===================
+
+At the slow corner the SRAM clock-to-DOUT time is 6.56 ns (channel FIFO)
+and 6.25 ns (calibration table). With 5% OCV and 0.255 ns uncertainty
+this leaves about 1.2 ns of the period for wire, skew and setup, so DOUT
+feeds a register with no logic between.
+
+A channel FIFO read never addresses the word written in the same cycle.
+The read side sees a write one cycle later, through the registered write
+pointer. The link FIFO's read rate (one word in four core_clk cycles,
+29.5 M words per second) exceeds its write rate (25 M words per second),
+so it holds about three words at most, the pointer synchronization
+included. Eight entries give margin and a power of two for the Gray
+pointers. The output FIFO's 32 records cover 1.28 us of output while the
+merge waits on a bound.
+
+
+7 Floorplan
+===========
+
+7.1 Beam partition
+------------------
+
+The four FIFO SRAMs form two strips, two macros on the north edge in R0
+and two on the south edge in MX, flush with the core edge. Their pins,
+all on one long edge, face the logic band between the strips. The SRAMs
+block Metal1 to Metal4, so the band carries the pipeline, the calibration
+SRAM at the west end with its pin edge toward the band's centre, and the
+merge tree at the east end.
+
+The pins are placed as listed below, for the unmirrored partition.
+
+=============  ==================================================  ================================
+Edge           Ports                                               Position
+=============  ==================================================  ================================
+west           in_word, in_valid, in_shot, cfg, BIST, beam_id      centred on the edge
+east           core_clk, rst_n, rec_data, rec_valid, rec_ready,    southern part of the edge
+               test_mode, scan_en, scan_in, scan_out
+=============  ==================================================  ================================
+
+The east pins sit toward the south edge, so that after the MX, R180 and MY
+placements of section 7.2 the record and clock pins of all four copies
+meet at the centre of the 2 x 2 block, where the clock trunk and the
+record channel cross.
+
+Placed utilization is the placed instance area, macros included, over
+the core area, as the placer reports it. The core is set as an area, so
+that the placed partition after the scan swap, the trees and repair sits
+at 56%. The derivation uses the planning estimates below.
+
+====================================================  ======================
+Item                                                  Area (um2)
+====================================================  ======================
+first netlist, about 13,000 cells                     about 233,000
+scan swap, 2,500 flip-flops from sg13g2_dfrbpq_1      about 36,000
+(48.99) to sg13g2_sdfrbpq_1 (63.50)
+clock tree and repair, 15 to 20% of the first         35,000 to 47,000
+netlist
+placed cells                                          about 310,000
+macros, 4 x 685.49 x 219.77 + 236.80 x 191.34         647,900
+core at 56%, (310,000 + 647,900) / 0.56               about 1,710,000
+====================================================  ======================
+
+The width is set by the FIFO strips. Each macro keeps a 20 um halo at its
+sides, so a strip needs 2 x 685.49 + 4 x 20 = 1,451 um, rounded up to
+1,460 um. The height follows from the area, 1,710,000 / 1,460 = 1,171 um,
+rounded to whole rows of 3.78 um. The band between the strips, with a
+20 um halo below each strip, is about 690 um high. The partition's
+outline adds 10 um on every side for the edge pins, about 1,480 x 1,190
+um. The floorplan script derives the core again whenever GATES or the
+cell count moves.
+
+7.2 Chip
+--------
+
+The die holds a full ring of 80 x 180 um pads with 180 um corners. Inside
+it, the four partitions form a 2 x 2 block, and the top's own logic sits
+in strips between the block and the ring.
+
+=======  ==========  ===========  ====================  ================
+Copy     Place       Orientation  Word pins face        Record pins face
+=======  ==========  ===========  ====================  ================
+u_beam0  north-west  R0           west strip, link 0    centre channel
+u_beam1  south-west  MX           west strip, link 1    centre channel
+u_beam2  south-east  R180         east strip, link 2    centre channel
+u_beam3  north-east  MY           east strip, link 3    centre channel
+=======  ==========  ===========  ====================  ================
+
+The vertical channel between the columns carries the four record ports,
+their resets and scan connections, and the core_clk trunk. At its north
+end it holds 4 x 66 record wires, 12 reset and scan wires, scan_en,
+test_mode and the clock, about 280 wires. The vertical layers Metal2 and
+Metal4 (0.48 um pitch) and TopMetal1 (3.28 um pitch) give 4.47 tracks per
+um, of which about 65% can be used beside the via stacks of the channel's
+buffers. 280 / (4.47 x 0.65) = 96 um, so the channel is 100 um wide, the
+limit. Nothing crosses between the rows, because every pin faces the
+channel or an outer strip, so the horizontal gap only keeps the top's
+cells and wires 20 um clear of each row and is 40 um high.
+
+The strips are sized from their contents.
+
+===========  =======  ==============================================================
+Strip        Depth    Contents and derivation
+===========  =======  ==============================================================
+north        300 um   top merge at the head of the channel, output FIFO, SPI, BIST,
+                      shot unit, reset synchronizers and core_clk root, about
+                      390,000 um2 of cells at about 40% over the 3,260 um core width
+west         100 um   link 0 and 1 receivers beside their pads, with the capture
+                      registers within 100 um of the lanes, and the register and
+                      BIST buses to the outer edges of u_beam0 and u_beam1
+south        100 um   link 2 and 3 receivers beside their pads
+east         100 um   words of links 2 and 3 to u_beam2 and u_beam3 with their
+                      register and BIST buses (about 265 wires, which fill about 90 um
+                      at 65% of the vertical tracks), and the output registers
+                      beside their pads
+===========  =======  ==============================================================
+
+Between the pad ring and the strips a 60 um margin holds the core ring
+(two 20 um lines 5 um apart, with 10 um clear on each side). The die size
+follows.
+
+=========  ===================================================  ========
+Direction  Sum (um)                                             Size
+=========  ===================================================  ========
+width      2 x 180 + 2 x 60 + 100 + 2 x 1,480 + 100 + 100        3,740 um
+height     2 x 180 + 2 x 60 + 300 + 2 x 1,190 + 40 + 100         3,300 um
+=========  ===================================================  ========
+
+An edge of length L holds (L - 360) / 80 pad sites, so the north and
+south edges have 42 sites and the east and west edges 36. The pads are
+counted per edge below, with one IOVDD and IOVSS pair for every four
+outputs and at least one on every edge.
+
+=====  =======  ========  =============  ================  ======  =====
+Edge   Signals  Outputs   IOVDD, IOVSS   VDD, VSS pairs    Pads    Sites
+                          pairs
+=====  =======  ========  =============  ================  ======  =====
+north  30       12        3              1                 38      42
+east   19       18        5              1                 31      36
+south  20       0         2              2                 28      42
+west   20       0         2              2                 28      36
+=====  =======  ========  =============  ================  ======  =====
+
+The output group of 29 pads (19 signals and five supply pairs) is centred
+on the east edge, with rec_clk and out_fclk at its middle. core_clk sits
+at the middle of the north edge, above the head of the centre channel.
+Links 2 and 3 fill the eastern half of the south edge, link 3 at the east
+end, and their words run up the east strip. The pin order is listed in
+the Pokhara-TTM integration notes, section 3, and the floorplan script
+places it.
+
+
+8 Clocking
+==========
+
+8.1 Core clock
+--------------
+
+The core tree runs from the north pad down the centre channel to the four
+partition clock pins, which meet at the centre of the block, and out
+along the strips to the top's registers. Insertion from the pad to
+any core register or SRAM clock pin is at most 6.0 ns through the
+hierarchy, and skew at most 0.8 ns. The top tree delays its own sinks by
+the partitions' internal insertion, taken from their timing views. The
+planned split at the slow corner is given below.
+
+=========================================  ==================  =================
+Segment                                    Insertion (ns)      Skew (ns)
+=========================================  ==================  =================
+core_clk pad, rising edge                  0.15
+top tree, pad to partition clock pins      2.6                 0.15 between pins
+partition tree, pin to registers and SRAM  2.4                 0.3 within
+top sinks against partition sinks                              0.25
+total, planning estimate                   5.15                0.7
+limit                                      6.0                 0.8
+=========================================  ==================  =================
+
+The partition's tree is built to 2.4 ns and 0.3 ns, and the measured
+figures are kept in the run records.
+
+8.2 Forwarded clocks and lanes
+------------------------------
+
+Each forwarded clock has a small tree of its own over its link's
+registers, whose capture registers are placed within about 100 um of the
+lane pads. Insertion is at most 3.5 ns and skew over the capture
+registers at most 0.5 ns.
+
+At the pins each lane is stable from 1.8 ns before to 1.8 ns after the
+falling edge of fe_clkn. The clock-to-data mismatch of each lane, pad to
+capture register, must stay within plus or minus 0.8 ns at both corners,
+and the spread within a link within 0.6 ns, counting rising and falling
+data. With the mismatch at its limit, the capture register still has
+margin at the slow corner.
+
+=====================================  ================  ===============
+Item (slow corner)                     Setup side (ns)   Hold side (ns)
+=====================================  ================  ===============
+half window at the pins                1.8               1.8
+mismatch at its limit                  -0.8              -0.8
+uncertainty                            -0.3              -0.05
+setup or hold time, planning           -0.2              -0.05
+5% OCV on 1.8 ns of clock and data     -0.18             -0.18
+margin                                 0.32              0.72
+=====================================  ================  ===============
+
+The input pad passes a rising edge in 0.13 ns and a falling one in
+0.68 ns at the slow corner (0.05 and 0.30 ns at fast). Two lanes that
+switch in opposite directions would already differ by 0.55 ns of the
+0.6 ns spread. Each lane therefore evens out its edges right after the
+pad. An AND gate takes the pad output and a delayed copy of it, so a
+falling edge passes at once and a rising edge waits for the delay, which
+is built from cells that track the pad's difference (0.55 ns slow,
+0.25 ns fast, a ratio of 2.2 against about 2.1 for the cells). The clock
+pad passes the falling edge of fe_clkn, so after evening both data edges
+match the clock's pad delay at both corners. Each lane's data path then
+carries delay cells that match the clock wrapper's inverter and the tree,
+and the capture registers of a link are balanced to about 0.1 ns.
+
+The mismatch and spread are budgeted as follows.
+
+=====================================================  ===================
+Contribution                                           Budget (ns)
+=====================================================  ===================
+residual rise and fall difference after evening        0.10
+capture register skew within the link                  0.10
+lane to lane data path (pad, wire, delay cells)        0.20
+reserve                                                0.20
+spread within a link                                   0.60
+centring of the data delay on the clock path, slow     plus or minus 0.2
+tracking of data cells against clock tree, to fast     plus or minus 0.3
+half the spread                                        plus or minus 0.3
+mismatch                                               plus or minus 0.8
+=====================================================  ===================
+
+The lane margin report on the routed top gives each lane's mismatch for
+rising and falling data at both corners, and its figures are kept in the
+run records.
+
+8.3 Output clock and window
+---------------------------
+
+out_data, out_valid and out_fclk use the same pad (sg13g2_IOPadOut16mA)
+into 10 pF, and each output register sits beside its pad on a balanced
+rec_clk branch. A data pin carries the register's clock-to-output
+(0.553 ns slow) on top of the pad, which out_fclk lacks. Uncorrected,
+late rising data lands 1.095 ns after early out_fclk at the slow corner
+with 5% derates, and about 1.21 ns with no credit for the shared clock
+buffers, outside the plus or minus 1.0 ns window. out_fclk is therefore
+delayed before its pad by cells that match one register's clock-to-output
+(about 0.45 ns slow, 0.21 ns fast). The window then follows from the pad
+delays at 10 pF, with the late path derated by 1.05 and the early one by
+0.95.
+
+==========================  ====================  ====================  ==============
+Case                        Data path (ns)        out_fclk path (ns)    Offset (ns)
+==========================  ====================  ====================  ==============
+slow, late rising data      1.05 x (0.553 +       0.95 x (0.45 +        +0.67, +0.78
+                            4.352) = 5.150        4.268) = 4.482        without credit
+slow, early falling data    0.95 x (0.553 +       1.05 x (0.45 +        -0.58, -0.70
+                            4.048) = 4.371        4.268) = 4.954        without credit
+fast, late rising data      1.05 x (0.26 +        0.95 x (0.21 +        +0.30, +0.35
+                            1.882) = 2.249        1.841) = 1.948        without credit
+fast, early falling data    0.95 x (0.26 +        1.05 x (0.21 +        -0.47, -0.52
+                            1.508) = 1.680        1.841) = 2.154        without credit
+==========================  ====================  ====================  ==============
+
+The planned window is -0.70 to +0.78 ns at the slow corner and -0.52 to
++0.35 ns at the fast corner, within plus or minus 1.0 ns. The fast
+corner's clock-to-output (0.26 ns) and shared-buffer term (0.05 ns) are
+planning estimates scaled from the slow corner. The recorder samples on
+the falling edge of out_fclk, 5 ns after the rising edge, so at the pins
+the data is stable about 4.2 ns before and 4.3 ns after its sampling
+edge at slow. The output pin margin report on the routed top gives the
+measured window per pin and corner, kept in the run records.
+
+
+9 Power grid
+============
+
+The partition grid has Metal1 rails on every row, Metal5 straps over the
+SRAMs to their Metal4 supply pins, and vertical TopMetal1 stripes that
+are also the partition's supply pins. The top grid has horizontal
+TopMetal2 stripes over the whole core, joined to the partitions'
+TopMetal1 pins, and a core ring fed from the VDD and VSS pads on all four
+edges. In the strips, TopMetal1 straps carry the supply from TopMetal2
+down to the rails. Wide TopMetal2 lines keep 5 um apart where they run
+side by side for more than 50 um, in the stripes and the ring alike.
+
+The planned grid is given below.
+
+============================  =========  =========  ===============
+Layer and use                 Width      Spacing    Pair pitch
+============================  =========  =========  ===============
+TopMetal2 stripes, top        20 um      10 um      120 um
+core ring, each line          20 um      5 um
+TopMetal1 stripes, partition  6 um       4 um       50 um
+Metal5 straps over SRAMs      4 um       2 um       30 um
+============================  =========  =========  ===============
+
+The static IR drop limit of 3% per rail is shared as 2.0% at the top and
+1.0% in a partition, because the drops add. A partition cell sees the
+top's drop at its TopMetal1 pins plus the partition's own. The top takes
+the larger share because its current crosses up to 1.8 mm of TopMetal2
+from the ring to the centre of the block, while a partition's current
+crosses only the pitch of its own stripes. The measured drops are kept in
+the run records.
+
+
+10 Scan
+=======
+
+Scan is inserted by script. Flip-flops are swapped after the floorplan,
+and the chains are stitched by location after global placement. Every
+chain holds one clock domain, so no lockup latch is needed. The chains
+are assigned as follows.
+
+=======  ===========  ===================================================  ==================
+Chain    Clock        Registers                                            Length, planning
+=======  ===========  ===================================================  ==================
+0 to 3   core_clk     u_beam0 to u_beam3, one chain each                   about 2,500
+4, 5     core_clk     top registers on core_clk, split by location         about 2,250 each
+6 to 9   fe_clk0..3   receiver of link 0 to 3, inverted-clock capture      about 320 each
+                      registers first
+10       rec_clk      output FIFO read side, serializer, output registers  about 150
+=======  ===========  ===================================================  ==================
+
+Clock gates are sg13g2_slgcp_1, whose scan enable holds the clock on in shift. No
+chain ends on a synchronizer's first stage, because that stage can be
+metastable in functional mode and would then drive a scan_out pad. The
+longest chain shifts in about 100 us at 25 MHz.
+
+
+11 Throughput
+=============
+
+11.1 Input and output rates
+---------------------------
+
+A link carries eight lanes at 100 MHz, one 32-bit word per four beats,
+so 25 M words per second, and the four links 100 M words per second. An
+idle beat before each marker costs one word time per marker, which is
+small at the laser's rate. The link FIFO's read side takes one word in
+four core_clk cycles (29.5 M per second), and the beam pipeline one word
+per cycle, so every arriving hit is accounted for as a record or a
+counted drop.
+
+The output link sends a record in four beats of 16 lanes at 100 MHz, 25 M
+records per second. out_valid is held low for one beat after every 1,024
+records, so the link carries 1,024 x 100 M / 4,097 = 24.99 M records per
+second. The trees issue one record per core_clk cycle, 118 M per second,
+and the output FIFO keeps the serializer busy.
+
+The figures below are measured by the testbench's sustained workload and
+kept in the run records.
+
+============================  ==========  =====================================
+Figure                        Target      Measured by
+============================  ==========  =====================================
+output_mrecords_per_s         24.9 min.   records per us of rec_clk time at the
+                                          output pins
+input_mhits_per_s             99.0 min.   hits per us accounted for as records
+                                          or counted drops, all links at full
+                                          word rate
+============================  ==========  =====================================
+
+11.2 Prefetch depth
+-------------------
+
+A channel issues an SRAM read when its prefetch buffer, counting reads
+in flight, has room at the start of a cycle. A pop in cycle p frees room
+that is seen in cycle p+1, the read issued then reaches the buffer in
+cycle p+3, and the record can be popped from that cycle. The loop is
+three cycles, so three entries let one backlogged channel supply a record
+every cycle. Two entries would give two records in three cycles.
+
+11.3 Partition port depth
+-------------------------
+
+A pop from the top's port buffer in cycle p is seen in the top's
+registered rec_ready in cycle p+1. The beam registers it on entry and may
+assert rec_valid in cycle p+3, two cycles after rec_ready was high, and
+the top registers the record into the buffer, where it can be popped in
+cycle p+4. The loop is four cycles, so four entries sustain one record
+per cycle. With two the port would give one record in two cycles, and
+with rec_ready not held back a record could arrive to a full buffer. The
+top asserts rec_ready only while the free entries exceed the records that
+may be in flight, the credits granted in the last three cycles.
+
+
+12 Planning estimates
+=====================
+
+The main planning estimates of this document are collected below. Each
+is replaced by its measured value, which is recorded in the run records
+of the level concerned.
+
+===============================================  ========================  =========
+Figure                                           Planning estimate         Section
+===============================================  ========================  =========
+cells per partition                              about 13,000              2
+placed cell area per partition                   about 310,000 um2         7.1
+partition core                                   about 1,460 x 1,171 um    7.1
+placed utilization of the partition              56%                       7.1
+top cells                                        about 17,000              2
+die                                              3,740 x 3,300 um          7.2
+node loop at the slow corner                     about 4 ns                5.1
+core_clk insertion and skew                      5.15 ns, 0.7 ns           8.1
+partition tree insertion and skew                2.4 ns, 0.3 ns            8.1
+lane capture margin at slow, setup and hold      0.32 ns, 0.72 ns          8.2
+output window, slow                              -0.70 to +0.78 ns         8.3
+output window, fast                              -0.52 to +0.35 ns         8.3
+longest scan chain                               about 2,500 flip-flops    10
+===============================================  ========================  =========
