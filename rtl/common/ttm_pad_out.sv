@@ -1,0 +1,20 @@
+// ----------------------------------------------------------------
+// ttm_pad_out.sv  Output pad, 16 mA
+// ----------------------------------------------------------------
+
+module ttm_pad_out (
+  input  logic c2p,
+  output wire  pad
+);
+
+  // Pad supplies are joined by the layout's global connections
+  sg13g2_IOPadOut16mA u_pad (
+    .iovdd (),
+    .iovss (),
+    .vdd   (),
+    .vss   (),
+    .pad   (pad),
+    .c2p   (c2p)
+  );
+
+endmodule
