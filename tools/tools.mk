@@ -1,0 +1,49 @@
+# ----------------------------------------------------------------
+# tools.mk  Tool commands for synthesis, layout and checks
+# ----------------------------------------------------------------
+
+KIT      := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
+CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+
+# ----------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------
+# $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,MACRO_LIBS)
+SYNTH := gatesyn
+synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5)
+
+# Reference for the equivalence check, without the scan outputs
+# $(call reference,TOP,FILE_LIST,OUT,REMOVED_PORTS,MACRO_LIBS)
+reference = $(SYNTH) ref --top $(1) --lib $(CELL_LIB) \
+	$(foreach lib,$(5),--lib $(lib)) $(foreach port,$(4),--remove-port $(port)) \
+	--threads $(THREADS) -o $(3) -f $(2)
+
+# ----------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------
+# $(call layout,SCRIPT)
+LAYOUT := laypnr
+layout = THREADS=$(THREADS) $(LAYOUT) -threads $(THREADS) -exit $(1)
+
+# Pictures and GDS merge
+OPENROAD := openroad
+picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(1)
+KLAYOUT := klayout
+# $(call gds_merge,DEF,TOP,OUT,LEFS,GDS)
+gds_merge = $(KLAYOUT) -zz -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
+	-rd lefs="$(4)" -rd gds="$(5)" -rd def_file=$(1) -rd top=$(2) -rd out=$(3) -r scripts/gds_merge.py
+
+# ----------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------
+# $(call equivalence,FOLDER) runs the folder's job.yaml in its real
+# folder, with the inputs one folder below.
+EQUIV := eqcheck
+equivalence = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1
+equivalence_job = python3 tools/eqcheck_job.py
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+SIGNOFF := signoff
