@@ -1,0 +1,176 @@
+# ----------------------------------------------------------------
+# Makefile  Synthesis, layout stages and checks
+# ----------------------------------------------------------------
+
+include tools/tools.mk
+
+THREADS := 6
+export THREADS
+
+.PHONY: all synth-beam floorplan-beam scan-beam pdn-beam place-beam cts-beam route-beam finish-beam gds-beam \
+	abstract-beam picture-beam ci-flow check-floorplan-beam check-floorplan-bad equiv-beam clean-beam FORCE
+
+all: place-beam
+
+# ----------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------
+# A stage reruns only when the content of its inputs changes: each
+# stamp holds the inputs' sums and is rewritten only when they differ.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# ----------------------------------------------------------------
+# Beam partition
+# ----------------------------------------------------------------
+BEAM      := build/ttm_beam
+BEAM_FLOW := flow/ttm_beam
+BEAM_SDC  := constraints/ttm_beam_func.sdc constraints/ttm_beam_shift.sdc
+BEAM_SOURCES := $(sort $(wildcard rtl/common/*.sv rtl/beam/*.sv rtl/merge/*.sv))
+BEAM_RTL  := $(filter %_pkg.sv,$(BEAM_SOURCES)) $(filter-out %_pkg.sv,$(BEAM_SOURCES))
+BEAM_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
+BEAM_LIBS := $(foreach sram,$(BEAM_SRAM),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
+BEAM_SETTINGS := $(BEAM_FLOW)/settings.tcl
+
+synth-beam:     $(BEAM)/synth.v
+floorplan-beam: $(BEAM)/floorplan.odb
+scan-beam:      $(BEAM)/scan.odb
+pdn-beam:       $(BEAM)/pdn.odb
+place-beam:     $(BEAM)/place.odb
+
+# Synthesis
+$(BEAM)/synth.md5: $(BEAM_RTL) tools/synth.tcl $(BEAM_SDC) $(BEAM_LIBS) FORCE
+	$(stamp)
+$(BEAM)/synth.v: $(BEAM)/synth.md5
+	rm -f $@
+	printf '%s\n' $(BEAM_RTL) > $(BEAM)/synth.files
+	$(call synthesize,ttm_beam,$(BEAM)/synth.files,constraints/ttm_beam_func.sdc,$(BEAM),$(BEAM_LIBS)) > $(BEAM)/synth.log 2>&1
+
+# Floorplan: core, macros, pins, tracks
+$(BEAM)/floorplan.md5: $(BEAM)/synth.v $(BEAM_FLOW)/floorplan.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+	$(stamp)
+$(BEAM)/floorplan.odb: $(BEAM)/floorplan.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/floorplan.tcl) > $(BEAM)/floorplan.log 2>&1
+
+# Scan flip-flops, before the grid
+$(BEAM)/scan.md5: $(BEAM)/floorplan.odb $(BEAM_FLOW)/scan_swap.tcl $(BEAM_SETTINGS) FORCE
+	$(stamp)
+$(BEAM)/scan.odb: $(BEAM)/scan.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/scan_swap.tcl) > $(BEAM)/scan.log 2>&1
+
+# Power grid
+$(BEAM)/pdn.md5: $(BEAM)/scan.odb $(BEAM_FLOW)/pdn.tcl $(BEAM_SETTINGS) FORCE
+	$(stamp)
+$(BEAM)/pdn.odb: $(BEAM)/pdn.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/pdn.tcl) > $(BEAM)/pdn.log 2>&1
+
+# Placement, chain stitching, repair and the placed timing report
+$(BEAM)/place.md5: $(BEAM)/pdn.odb $(BEAM_FLOW)/place.tcl $(BEAM_FLOW)/scan_stitch.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+	$(stamp)
+$(BEAM)/place.odb: $(BEAM)/place.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/place.tcl) > $(BEAM)/place.log 2>&1
+
+# Clock tree and timing repair
+$(BEAM)/cts.md5: $(BEAM)/place.odb $(BEAM_FLOW)/cts.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+	$(stamp)
+$(BEAM)/cts.odb: $(BEAM)/cts.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/cts.tcl) > $(BEAM)/cts.log 2>&1
+
+# Routing
+$(BEAM)/route.md5: $(BEAM)/cts.odb $(BEAM_FLOW)/route.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+	$(stamp)
+$(BEAM)/route.odb: $(BEAM)/route.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/route.tcl) > $(BEAM)/route.log 2>&1
+
+# Extraction, final reports and netlist
+$(BEAM)/finish.md5: $(BEAM)/route.odb $(BEAM_FLOW)/finish.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+	$(stamp)
+$(BEAM)/final.def: $(BEAM)/finish.md5
+	rm -f $@
+	$(call layout,$(BEAM_FLOW)/finish.tcl) > $(BEAM)/finish.log 2>&1
+
+# Views for the top: LEF and one Liberty file per corner, each corner
+# in a session of its own
+BEAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+$(BEAM)/abstract.md5: $(BEAM)/route.odb $(BEAM_FLOW)/abstract.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+	$(stamp)
+$(BEAM)/ttm_beam.lef: $(BEAM)/abstract.md5
+	rm -f $@ $(foreach corner,$(BEAM_CORNERS),$(BEAM)/ttm_beam_$(corner).lib)
+	for corner in slow typ fast; do \
+		CORNER=$$corner $(call layout,$(BEAM_FLOW)/abstract.tcl) > $(BEAM)/abstract_$$corner.log 2>&1 || exit 1; \
+	done
+
+# GDS: the routed DEF merged with the cells' layouts
+BEAM_LEFS := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(foreach sram,$(BEAM_SRAM),$(KIT)/sg13g2_sram/lef/$(sram).lef)
+BEAM_GDS  := $(PLATFORM)/gds/sg13g2_stdcell.gds $(foreach sram,$(BEAM_SRAM),$(KIT)/sg13g2_sram/gds/$(sram).gds)
+$(BEAM)/gds.md5: $(BEAM)/final.def scripts/gds_merge.py FORCE
+	$(stamp)
+$(BEAM)/ttm_beam.gds: $(BEAM)/gds.md5
+	rm -f $@
+	$(call gds_merge,$(BEAM)/final.def,ttm_beam,$@,$(BEAM_LEFS),$(BEAM_GDS)) > $(BEAM)/gds.log 2>&1
+
+gds-beam:      $(BEAM)/ttm_beam.gds
+cts-beam:      $(BEAM)/cts.odb
+route-beam:    $(BEAM)/route.odb
+finish-beam:   $(BEAM)/final.def
+abstract-beam: $(BEAM)/ttm_beam.lef
+
+# ----------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------
+# The flow through placement, held to the floorplan, scan and timing
+# set-up; the seeded faults must each be found.
+ci-flow: check-floorplan-beam check-floorplan-bad
+
+check-floorplan-beam: $(BEAM)/place.odb
+	CHECK_DB=$(BEAM)/place.odb $(call layout,scripts/check_floorplan.tcl) > $(BEAM)/check_floorplan.log 2>&1 \
+		|| { cat $(BEAM)/check_floorplan.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(BEAM)/check_floorplan.log
+
+check-floorplan-bad: $(BEAM)/place.odb
+	CHECK_DB=$(BEAM)/place.odb CHECK_FAULTS=tests/cases/check_floorplan_faults.tcl \
+		$(call layout,scripts/check_floorplan.tcl) > $(BEAM)/check_floorplan_bad.log 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|MISS)' $(BEAM)/check_floorplan_bad.log | sed 's/^/seeded faults: /'; \
+		test $$status -eq 3 || { echo "check_floorplan: expected exit 3 on seeded faults, got $$status"; exit 1; }
+	@! grep -q '^MISS' $(BEAM)/check_floorplan_bad.log
+
+# The placed netlist against the RTL, with scan held off and scan_out
+# left out of both
+BEAM_EQUIV := $(BEAM)/equiv
+equiv-beam: $(BEAM)/place.odb
+	rm -rf $(BEAM_EQUIV)
+	mkdir -p $(BEAM_EQUIV)/in
+	$(call reference,ttm_beam,$(BEAM)/synth.files,$(BEAM_EQUIV)/in/ref.v,scan_out,$(BEAM_LIBS)) \
+		> $(BEAM_EQUIV)/reference.log 2>&1
+	$(equivalence_job) --folder $(BEAM_EQUIV) --top ttm_beam --netlist $(BEAM)/place.v --stages $(BEAM)/stages \
+		--clock core_clk --constant scan_en=0 --remove-port scan_out --threads $(THREADS) \
+		--lib $(CELL_LIB) $(foreach lib,$(BEAM_LIBS),--lib $(lib))
+	$(call equivalence,$(BEAM_EQUIV)) || { tail -20 $(BEAM_EQUIV)/run.log; exit 1; }
+	@tail -3 $(BEAM_EQUIV)/run.log
+
+# ----------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------
+picture-beam: $(BEAM)/place.odb
+	mkdir -p $(BEAM)/reports
+	PICTURE_DEF=$(BEAM)/place.def PICTURE_PNG=$(BEAM)/reports/place.png \
+		$(call picture,scripts/layout_picture.tcl) > $(BEAM)/picture.log 2>&1
+
+# ----------------------------------------------------------------
+# Hooks for the chip level
+# ----------------------------------------------------------------
+-include flow/ttm_top/top.mk
+
+clean-beam:
+	rm -rf $(BEAM)
+
+FORCE:

@@ -1,0 +1,92 @@
+# ----------------------------------------------------------------
+# scan_stitch.tcl  Scan chain stitched by placed location
+# ----------------------------------------------------------------
+# Sourced by place.tcl after global placement.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# Scan cells of the design
+set scan_masters {}
+foreach {plain scan} $scan_twins {
+  lappend scan_masters $scan
+}
+lappend scan_masters sg13g2_sdfbbp_1
+set flops {}
+foreach master $scan_masters {
+  foreach name [full_names [get_cells -quiet -filter "ref_name == $master" *]] {
+    set inst [$block findInst $name]
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  }
+}
+
+# Serpentine through bands 20 um high, starting and ending on the east
+# side where scan_in and scan_out are: an even number of bands, the
+# first run westwards.
+set low  [tcl::mathfunc::min {*}[lmap flop $flops { lindex $flop 2 }]]
+set high [tcl::mathfunc::max {*}[lmap flop $flops { lindex $flop 2 }]]
+set bands [expr {max(2, int(ceil(($high - $low) / 20.0)))}]
+if {$bands % 2} {
+  incr bands
+}
+set band_height [expr {($high - $low) / $bands + 1e-6}]
+for {set band 0} {$band < $bands} {incr band} {
+  set members($band) {}
+}
+foreach flop $flops {
+  set band [expr {min($bands - 1, int(([lindex $flop 2] - $low) / $band_height))}]
+  lappend members($band) $flop
+}
+set chain {}
+for {set band 0} {$band < $bands} {incr band} {
+  set order [expr {$band % 2 ? "-increasing" : "-decreasing"}]
+  foreach flop [lsort -real $order -index 1 $members($band)] {
+    lappend chain [lindex $flop 0]
+  }
+}
+
+# Q of each flip-flop feeds the scan data of the next
+proc output_net {inst} {
+  set q [$inst findITerm Q]
+  set net [$q getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan"]
+    $q connect $net
+  }
+  return $net
+}
+
+set previous [[$block findBTerm scan_in] getNet]
+foreach inst $chain {
+  set data [$inst findITerm SCD]
+  $data disconnect
+  $data connect $previous
+  set previous [output_net $inst]
+}
+
+# scan_out leaves its constant driver for the last flip-flop. A driver
+# with no other load goes too.
+proc drives_nothing {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set scan_out [$block findBTerm scan_out]
+set constant [$scan_out getNet]
+foreach iterm [$constant getITerms] {
+  set inst [$iterm getInst]
+  $iterm disconnect
+  if {[drives_nothing $inst]} {
+    odb::dbInst_destroy $inst
+  }
+}
+$scan_out disconnect
+odb::dbNet_destroy $constant
+$scan_out connect $previous
+
+puts [format "Scan chain: %d flip-flops in %d bands of %.1f um" [llength $chain] $bands $band_height]
