@@ -47,3 +47,10 @@ equivalence_job = python3 tools/eqcheck_job.py
 # Sign-off
 # ----------------------------------------------------------------
 SIGNOFF := signoff
+
+# ----------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------
+# $(call simulate,TOP,FILES,SEED,PLUSARGS) compiles and runs in four states
+SIMULATOR := poppy
+simulate = $(SIMULATOR) sim --timescale 1ns/1ps $(2) --top $(1) --seed $(3) $(4)
