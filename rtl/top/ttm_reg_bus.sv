@@ -1,0 +1,148 @@
+// ----------------------------------------------------------------
+// ttm_reg_bus.sv  Register access to top and beam spaces
+// ----------------------------------------------------------------
+
+module ttm_reg_bus (
+  input  logic         core_clk,
+  input  logic         rst_n,
+
+  // requests from SPI
+  input  logic         req_valid,
+  input  logic         req_write,
+  input  logic [14:0]  req_addr,
+  input  logic [31:0]  req_wdata,
+  output logic         rsp_valid,
+  output logic [31:0]  rsp_rdata,
+
+  // top registers
+  output logic         top_read,
+  output logic         top_write,
+  output logic [11:0]  top_addr,
+  output logic [15:0]  top_wdata,
+  input  logic [31:0]  top_rdata,
+  output logic         access_refused,
+
+  // beam cfg ports
+  input  logic [3:0]   beam_in_reset,
+  output logic [3:0]   cfg_sel,
+  output logic         cfg_write,
+  output logic [9:0]   cfg_addr,
+  output logic [31:0]  cfg_wdata,
+  input  logic [127:0] cfg_rdata,
+  input  logic [3:0]   cfg_ack
+);
+
+  logic       space_valid;
+  logic       top_space;
+  logic [1:0] beam;
+  logic       beam_refused;
+  logic [1:0] cfg_beam;
+  logic       cfg_busy;
+  logic       cfg_done;
+  logic       cfg_read;
+
+  // Decode
+  assign space_valid  = req_addr[14:13] == 2'b00;
+  assign top_space    = ~req_addr[12];
+  assign beam         = req_addr[11:10];
+  assign beam_refused = beam_in_reset[beam];
+
+  // Top register strobes
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_read  <= 1'b0;
+      top_write <= 1'b0;
+    end else begin
+      top_read  <= req_valid & space_valid & top_space & ~req_write;
+      top_write <= req_valid & space_valid & top_space & req_write;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_addr  <= '0;
+      top_wdata <= '0;
+    end else if (req_valid) begin
+      top_addr  <= req_addr[11:0];
+      top_wdata <= req_wdata[15:0];
+    end
+  end
+
+  // Beam access
+  // cfg_ack clears cfg_sel at once, so cfg_sel is low in the cycle after
+  // the acknowledge as the cfg handshake requires.
+  assign cfg_busy = |cfg_sel;
+  assign cfg_done = cfg_ack[cfg_beam] & cfg_busy;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_sel <= '0;
+    end else if (cfg_done) begin
+      cfg_sel <= '0;
+    end else if (req_valid && space_valid && !top_space && !beam_refused) begin
+      cfg_sel <= 4'b0001 << beam;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_beam  <= '0;
+      cfg_write <= 1'b0;
+      cfg_read  <= 1'b0;
+      cfg_addr  <= '0;
+      cfg_wdata <= '0;
+    end else if (req_valid && space_valid && !top_space && !beam_refused) begin
+      cfg_beam  <= beam;
+      cfg_write <= req_write;
+      cfg_read  <= ~req_write;
+      cfg_addr  <= req_addr[9:0];
+      cfg_wdata <= req_wdata;
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_refused <= 1'b0;
+    end else begin
+      access_refused <= req_valid & space_valid & ~top_space & beam_refused;
+    end
+  end
+
+  // Read response
+  // A refused beam read or an access outside both spaces reads 0.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsp_valid <= 1'b0;
+      rsp_rdata <= '0;
+    end else if (top_read) begin
+      rsp_valid <= 1'b1;
+      rsp_rdata <= top_rdata;
+    end else if (cfg_done && cfg_read) begin
+      rsp_valid <= 1'b1;
+      rsp_rdata <= cfg_rdata[32*cfg_beam +: 32];
+    end else if (req_valid && !req_write && (!space_valid || (!top_space && beam_refused))) begin
+      rsp_valid <= 1'b1;
+      rsp_rdata <= '0;
+    end else begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+  // One access at a time
+  // SPI frames put at least 16 bits between requests, far longer than a
+  // beam access, so a request never meets a busy bus.
+  property request_when_idle;
+    @(posedge core_clk) req_valid |-> !cfg_busy && !top_read;
+  endproperty
+
+  assert property (request_when_idle);
+
+  // Beam resets come from CTRL writes on this bus, so none starts while
+  // the bus waits for that beam's acknowledge.
+  property no_reset_during_access;
+    @(posedge core_clk) cfg_busy |-> !beam_in_reset[cfg_beam];
+  endproperty
+
+  assert property (no_reset_during_access);
+
+endmodule
