@@ -5,7 +5,7 @@
 module ttm_beam
   import ttm_beam_pkg::*;
 #(
-  parameter int GATES = 4
+  parameter int GATES = 2
 ) (
   input  logic        core_clk,
   input  logic        rst_n,

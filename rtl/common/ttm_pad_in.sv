@@ -7,12 +7,10 @@ module ttm_pad_in (
   output logic p2c
 );
 
-  // Pad supplies are joined by the layout's global connections
+  // Pad supplies are joined by the layout's global connections, and the
+  // cell's timing view has no supply pins, so none are named here
+  (* keep *)
   sg13g2_IOPadIn u_pad (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .p2c   (p2c)
   );

@@ -7,12 +7,10 @@ module ttm_pad_out (
   output wire  pad
 );
 
-  // Pad supplies are joined by the layout's global connections
+  // Pad supplies are joined by the layout's global connections, and the
+  // cell's timing view has no supply pins, so none are named here
+  (* keep *)
   sg13g2_IOPadOut16mA u_pad (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   (),
     .pad   (pad),
     .c2p   (c2p)
   );

@@ -6,11 +6,6 @@ module ttm_pad_vdd;
 
   // No signal reaches this cell, so it is kept by attribute
   (* keep *)
-  sg13g2_IOPadVdd u_pad (
-    .iovdd (),
-    .iovss (),
-    .vdd   (),
-    .vss   ()
-  );
+  sg13g2_IOPadVdd u_pad ();
 
 endmodule
