@@ -78,11 +78,8 @@ set_output_delay {*}$outside -min 0.0     [get_ports scan_out]
 # ----------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------
-set_input_delay  {*}$outside -max 0.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.0 [get_ports rst_n]
-# rst_n is asserted asynchronously and released by the top's reset
-# synchronizer, so only the release is bounded: 5.0 ns from the pin to
-# each reset pin leaves the top 3.2 ns behind its synchronizer.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
-# Removal needs no check because the top releases rst_n on a clock edge.
-set_false_path -hold -from [get_ports rst_n]
+# The top releases rst_n from a core_clk register after its reset
+# synchronizer, so the release is timed as a synchronous input with the
+# budget of the other ports (recovery and removal).
+set_input_delay  {*}$outside -max $budget [get_ports rst_n]
+set_input_delay  {*}$outside -min 0.0     [get_ports rst_n]

@@ -76,10 +76,6 @@ set_output_delay {*}$outside -min 0.0     [get_ports scan_out]
 # ----------------------------------------------------------------
 # Reset
 # ----------------------------------------------------------------
-set_input_delay  {*}$outside -max 0.0 [get_ports rst_n]
-set_input_delay  {*}$outside -min 0.0 [get_ports rst_n]
-# rst_n is held released during shift and is asynchronous to it; the
-# release is bounded as in functional mode.
-set_max_delay 5.0 -ignore_clock_latency -from [get_ports rst_n]
-# Removal needs no check because the top releases rst_n on a clock edge.
-set_false_path -hold -from [get_ports rst_n]
+# The top holds rst_n released through the whole shift, as its own
+# shift constraints state, so the reset pins carry no event here.
+set_case_analysis 1 [get_ports rst_n]

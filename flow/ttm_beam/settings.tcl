@@ -121,4 +121,4 @@ set clock_max_skew 0.30
 set clock_max_slew 0.20
 set setup_margin   0.05
 # Hold into the SRAMs needs more margin than the flip-flops
-set hold_margin    0.10
+set hold_margin    0.15
