@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------
+# reports.tcl  Chip slack, clock and capture skew tables
+# ----------------------------------------------------------------
+
+set report_clocks {core_clk fe_clk0 fe_clk1 fe_clk2 fe_clk3 rec_clk out_fclk}
+
+# Worst and total negative slack of one path group, late or early
+proc group_slack {group delay} {
+  set worst ""
+  set total 0.0
+  with_output_to_variable text {
+    report_checks -path_delay $delay -path_group [list $group] -group_path_count 100000 \
+      -endpoint_path_count 1 -format end -digits 3
+  }
+  foreach line [split $text "\n"] {
+    if {[regexp {(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \((VIOLATED|MET)\)} $line -> required arrival slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+      if {$slack < 0} {
+        set total [expr {$total + $slack}]
+      }
+    }
+  }
+  if {$worst eq ""} {
+    set worst "-"
+  }
+  return [list $worst $total]
+}
+
+# Setup and hold of every path group, one line each
+proc slack_table {stage corner file} {
+  set groups [concat $::report_clocks [list asynchronous {path delay}]]
+  set channel [open $file w]
+  puts $channel [format "%-6s %-5s %-13s %9s %11s %9s %11s" stage corner group \
+    setup_wns setup_tns hold_wns hold_tns]
+  foreach group $groups {
+    lassign [group_slack $group max] setup_wns setup_tns
+    lassign [group_slack $group min] hold_wns hold_tns
+    puts $channel [format "%-6s %-5s %-13s %9s %11.3f %9s %11.3f" $stage $corner $group \
+      $setup_wns $setup_tns $hold_wns $hold_tns]
+  }
+  close $channel
+}
+
+# Insertion and skew of each clock from its pad, partitions' own
+# insertion included; the early and late arrivals carry the derates.
+proc clock_table {stage corner file} {
+  set channel [open $file w]
+  puts $channel [format "%-6s %-5s %-9s %9s %9s %9s" stage corner clock early_ns late_ns skew_ns]
+  foreach clock [lrange $::report_clocks 0 end-1] {
+    with_output_to_variable text {
+      report_clock_latency -clock $clock -include_internal_latency -digits 3
+    }
+    # The registers take the rising edge at their pins, from the falling
+    # edge of a link clock
+    set source [expr {[string match fe_clk* $clock] ? "fall" : "rise"}]
+    set block [string range $text [string first "$source -> rise" $text] end]
+    if {[regexp {\n\s*(-?[0-9.]+)\s+(-?[0-9.]+)\s+latency\n\s*(-?[0-9.]+)\s+skew} $block -> early late skew]} {
+      puts $channel [format "%-6s %-5s %-9s %9.3f %9.3f %9.3f" $stage $corner $clock $early $late $skew]
+    } else {
+      puts $channel [format "%-6s %-5s %-9s %9s %9s %9s" $stage $corner $clock - - -]
+    }
+  }
+  close $channel
+}
+
+# Spread of the capture registers of each link: the arrival of the
+# falling link clock edge at their clock pins, early and late
+proc capture_table {stage corner file} {
+  set channel [open $file w]
+  puts $channel [format "%-6s %-5s %-8s %9s %9s %9s" stage corner link first_ns last_ns spread_ns]
+  foreach link {0 1 2 3} {
+    set times {}
+    foreach pin [get_pins -quiet "g_link\\\[$link\\\].u_link_rx.*_q*/CLK"] {
+      with_output_to_variable text {
+        report_arrival -digits 4 $pin
+      }
+      if {[regexp "\\(fe_clk$link v\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} {
+        lappend times [expr {$early - 5.0}] [expr {$late - 5.0}]
+      }
+    }
+    if {[llength $times]} {
+      set first [tcl::mathfunc::min {*}$times]
+      set last  [tcl::mathfunc::max {*}$times]
+      puts $channel [format "%-6s %-5s fe_clk%-2s %9.3f %9.3f %9.3f" $stage $corner $link $first $last \
+        [expr {$last - $first}]]
+    }
+  }
+  close $channel
+}

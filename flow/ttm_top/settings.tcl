@@ -1,0 +1,113 @@
+# ----------------------------------------------------------------
+# settings.tcl  Chip top libraries, scan, trees and routing values
+# ----------------------------------------------------------------
+
+set design   ttm_top
+set build    build/ttm_top
+set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set func_sdc constraints/ttm_top_func.sdc
+
+if {[info exists ::env(THREADS)]} {
+  set_thread_count $::env(THREADS)
+} else {
+  set_thread_count 8
+}
+
+# ----------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------
+set corner_cells(slow) slow_1p08V_125C
+set corner_cells(typ)  typ_1p20V_25C
+set corner_cells(fast) fast_1p32V_m40C
+set corner_pads(slow)  slow_1p08V_3p0V_125C
+set corner_pads(typ)   typ_1p2V_3p3V_25C
+set corner_pads(fast)  fast_1p32V_3p6V_m40C
+
+# The partition's views come from its routed layout, in the folder that
+# make names; the pads' timing is the kit's, as sign-off reads it.
+set beam_views $::env(BEAM_VIEWS)
+
+proc read_physical {} {
+  read_lef $::platform/lef/sg13g2_tech.lef
+  read_lef $::platform/lef/sg13g2_stdcell.lef
+  read_lef $::platform/lef/sg13g2_io.lef
+  read_lef $::platform/lef/bondpad_70x70.lef
+  read_lef $::beam_views/ttm_beam.lef
+}
+
+# One corner is read plainly; several are read as named corners.
+proc read_timing {corners} {
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    set files [list \
+      $::platform/lib/sg13g2_stdcell_$::corner_cells($corner).lib \
+      $::kit/sg13g2_io/lib/sg13g2_io_$::corner_pads($corner).lib \
+      $::beam_views/ttm_beam_$::corner_cells($corner).lib]
+    foreach file $files {
+      if {[llength $corners] > 1} {
+        read_liberty -corner $corner $file
+      } else {
+        read_liberty $file
+      }
+    }
+  }
+}
+
+proc read_wire_values {} {
+  source $::platform/setRC.tcl
+}
+
+proc full_names {objects} {
+  lmap object $objects { get_full_name $object }
+}
+
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
+
+# ----------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------
+set scan_twins {
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+
+# Chains of the top's own registers, by the pad that clocks them.
+# Chains 0 to 3 run through the partitions and are wired in the RTL.
+set chain_roots {
+  4  core_clk
+  5  core_clk
+  6  fe_clk0
+  7  fe_clk1
+  8  fe_clk2
+  9  fe_clk3
+  10 rec_clk
+}
+
+# First stages of the synchronizers, which may not drive a scan output
+set synchronizer_first {\.stage1(\$|\[|$)}
+
+# ----------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------
+set place_density  0.60
+set signal_layers  Metal2-TopMetal1
+set bottom_layer   Metal1
+set top_layer      TopMetal1
+
+# ----------------------------------------------------------------
+# Clock trees and repair
+# ----------------------------------------------------------------
+set clock_max_slew 0.20
+set core_max_skew  0.30
+set link_max_skew  0.10
+set rec_max_skew   0.10
+# Cells of the output ways, chosen to centre the output window
+set output_register sg13g2_sdfrbpq_2
+set pad_driver      sg13g2_buf_4
+set setup_margin   0.05
+set hold_margin    0.05

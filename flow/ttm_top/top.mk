@@ -1,0 +1,87 @@
+# ----------------------------------------------------------------
+# top.mk  Chip top synthesis, floorplan, grid and placement
+# ----------------------------------------------------------------
+
+TOP      := build/ttm_top
+TOP_FLOW := flow/ttm_top
+TOP_SDC  := constraints/ttm_top_func.sdc
+TOP_RTL  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/merge/*.sv)) \
+	$(sort $(wildcard rtl/top/*.sv))
+TOP_IO_LIB := $(PLATFORM)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+
+# The partitions are hardened blocks, read through the views written
+# from the routed partition. Its Liberty files come with its LEF. A copy
+# of them in another folder (TOP_BEAM_VIEWS) keeps the chip apart from a
+# partition run in progress.
+TOP_BEAM_VIEWS       ?= $(BEAM)
+TOP_BEAM_LEF         ?= $(TOP_BEAM_VIEWS)/ttm_beam.lef
+TOP_BEAM_LIB         ?= $(TOP_BEAM_VIEWS)/ttm_beam_slow_1p08V_125C.lib
+TOP_BEAM_LIB_TYPICAL ?= $(TOP_BEAM_VIEWS)/ttm_beam_typ_1p20V_25C.lib
+TOP_BEAM_LIB_FAST    ?= $(TOP_BEAM_VIEWS)/ttm_beam_fast_1p32V_m40C.lib
+TOP_BEAM_GDS         ?= $(TOP_BEAM_VIEWS)/ttm_beam.gds
+$(TOP_BEAM_LIB) $(TOP_BEAM_LIB_TYPICAL) $(TOP_BEAM_LIB_FAST): $(TOP_BEAM_LEF) ;
+
+.PHONY: synth-top floorplan-top scan-top place-top ir-top picture-top
+
+synth-top:     $(TOP)/synth.v
+floorplan-top: $(TOP)/pdn.odb
+scan-top:      $(TOP)/scan.odb
+place-top:     $(TOP)/placed.odb
+
+# Synthesis, the partitions as cells of their own view
+$(TOP)/synth.md5: $(TOP_RTL) tools/synth.tcl $(TOP_SDC) $(TOP_BEAM_LIB) FORCE
+	$(stamp)
+$(TOP)/synth.v: $(TOP)/synth.md5
+	rm -f $@
+	printf '%s\n' $(TOP_RTL) > $(TOP)/synth.files
+	$(call synthesize,ttm_top,$(TOP)/synth.files,$(TOP_SDC),$(TOP),$(TOP_IO_LIB) $(TOP_BEAM_LIB)) \
+		> $(TOP)/synth.log 2>&1
+
+# Die, pad ring and partitions
+$(TOP)/floorplan.md5: $(TOP)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_BEAM_LEF) FORCE
+	$(stamp)
+$(TOP)/floorplan.odb: $(TOP)/floorplan.md5
+	rm -f $@
+	TOP_NETLIST=$(TOP)/synth.v BEAM_LEF=$(TOP_BEAM_LEF) \
+		$(call layout,$(TOP_FLOW)/floorplan.tcl) > $(TOP)/floorplan.log 2>&1
+
+# Scan flip-flops, before the grid
+$(TOP)/scan.md5: $(TOP)/floorplan.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/settings.tcl FORCE
+	$(stamp)
+$(TOP)/scan.odb: $(TOP)/scan.md5
+	rm -f $@
+	BEAM_VIEWS=$(TOP_BEAM_VIEWS) $(call layout,$(TOP_FLOW)/scan_swap.tcl) > $(TOP)/scan.log 2>&1
+
+# Core ring, grid and the partitions' supply connections
+$(TOP)/pdn.md5: $(TOP)/scan.odb $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/check_tm2.tcl FORCE
+	$(stamp)
+$(TOP)/pdn.odb: $(TOP)/pdn.md5
+	rm -f $@
+	$(call layout,$(TOP_FLOW)/pdn.tcl) > $(TOP)/pdn.log 2>&1
+
+# Placement, scan chains, repair and the placed timing at the slow corner
+$(TOP)/placed.md5: $(TOP)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/settings.tcl \
+		$(TOP_SDC) $(TOP_BEAM_LIB) FORCE
+	$(stamp)
+$(TOP)/placed.odb: $(TOP)/placed.md5
+	rm -f $@
+	BEAM_VIEWS=$(TOP_BEAM_VIEWS) $(call layout,$(TOP_FLOW)/place.tcl) > $(TOP)/place.log 2>&1
+
+# Static IR drop of the top grid against its share of the budget
+ir-top: $(TOP)/placed.odb $(TOP_BEAM_LIB_TYPICAL)
+	BEAM_LIB_TYPICAL=$(TOP_BEAM_LIB_TYPICAL) $(call layout,$(TOP_FLOW)/ir.tcl) > $(TOP)/ir.log 2>&1 \
+		|| { tail -5 $(TOP)/ir.log; exit 1; }
+	@grep '^ir:' $(TOP)/ir.log
+
+# Pictures of the floorplan and of the placed chip
+picture-top: doc/images/ttm_top_floorplan.png doc/images/ttm_top_placed.png
+
+doc/images/ttm_top_floorplan.png: $(TOP)/pdn.odb $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	BEAM_LEF=$(TOP_BEAM_LEF) PICTURE_DEF=$(TOP)/pdn.def PICTURE_PNG=$@ \
+		$(call picture,$(TOP_FLOW)/picture.tcl) > $(TOP)/picture.log 2>&1
+
+doc/images/ttm_top_placed.png: $(TOP)/placed.odb $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	BEAM_LEF=$(TOP_BEAM_LEF) PICTURE_DEF=$(TOP)/placed.def PICTURE_PNG=$@ \
+		$(call picture,$(TOP_FLOW)/picture.tcl) > $(TOP)/picture.log 2>&1
