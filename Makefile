@@ -29,7 +29,7 @@ endef
 BEAM      := build/ttm_beam
 BEAM_FLOW := flow/ttm_beam
 BEAM_SDC  := constraints/ttm_beam_func.sdc constraints/ttm_beam_shift.sdc
-BEAM_SOURCES := $(sort $(wildcard rtl/common/*.sv rtl/beam/*.sv rtl/merge/*.sv))
+BEAM_SOURCES := $(sort $(wildcard rtl/beam/*.sv rtl/merge/*.sv))
 BEAM_RTL  := $(filter %_pkg.sv,$(BEAM_SOURCES)) $(filter-out %_pkg.sv,$(BEAM_SOURCES))
 BEAM_SRAM := RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist
 BEAM_LIBS := $(foreach sram,$(BEAM_SRAM),$(KIT)/sg13g2_sram/lib/$(sram)_slow_1p08V_125C.lib)
@@ -158,6 +158,34 @@ equiv-beam: $(BEAM)/place.odb
 	@tail -3 $(BEAM_EQUIV)/run.log
 
 # ----------------------------------------------------------------
+# Chip level
+# ----------------------------------------------------------------
+-include flow/ttm_top/top.mk
+
+# ----------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------
+# The README's test command. Each sign-off run has its own folder.
+SIGNOFF_CI := build/signoff
+CI_CHECKS  := lock,design,bench
+
+.PHONY: ci ci-function ci-early
+
+ci: ci-function ci-flow equiv-beam ci-early
+
+ci-function:
+	$(SIGNOFF) run signoff/ttm_beam.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_function
+	$(SIGNOFF) run signoff/ttm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_function
+
+# Constraints of every level before routing: the placed beam, and the
+# synthesized top, which CI does not place
+$(BEAM)/place.def: $(BEAM)/place.odb ;
+
+ci-early: $(BEAM)/place.def $(TOP)/synth.v
+	$(SIGNOFF) run signoff/ttm_beam.toml --early $(BEAM)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_early
+	$(SIGNOFF) run signoff/ttm_top.toml --early $(TOP)/synth.v -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_early
+
+# ----------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------
 picture-beam: $(BEAM)/place.odb
@@ -165,10 +193,6 @@ picture-beam: $(BEAM)/place.odb
 	PICTURE_DEF=$(BEAM)/place.def PICTURE_PNG=$(BEAM)/reports/place.png \
 		$(call picture,scripts/layout_picture.tcl) > $(BEAM)/picture.log 2>&1
 
-# ----------------------------------------------------------------
-# Hooks for the chip level
-# ----------------------------------------------------------------
--include flow/ttm_top/top.mk
 
 clean-beam:
 	rm -rf $(BEAM)

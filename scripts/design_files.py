@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------
+# design_files.py  Writes the design descriptions for sign-off
+# ----------------------------------------------------------------
+"""Writes design.json (ttm_top) and designs/ttm_beam.json from the RTL tree.
+
+The two files are generated and committed; run this script after adding or
+removing an RTL or bench file.
+"""
+
+import json
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+
+# Packages first, then leaf modules, then the integrating modules
+BEAM_FILES = (
+    ["rtl/beam/ttm_beam_pkg.sv"]
+    + sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/merge").glob("*.sv"))
+    + sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/beam").glob("*.sv")
+             if p.name not in ("ttm_beam_pkg.sv", "ttm_beam.sv"))
+    + ["rtl/beam/ttm_beam.sv"]
+)
+TOP_FILES = (
+    sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/common").glob("*.sv"))
+    + sorted(str(p.relative_to(ROOT)) for p in (ROOT / "rtl/top").glob("*.sv")
+             if p.name != "ttm_top.sv")
+    + ["rtl/top/ttm_top.sv"]
+)
+BENCH_FILES = ["tb/ttm_ref_pkg.sv", "tb/ttm_tb_pkg.sv"] + sorted(
+    str(p.relative_to(ROOT)) for p in (ROOT / "tb").glob("*.sv")
+    if p.name not in ("ttm_ref_pkg.sv", "ttm_tb_pkg.sv", "ttm_tb.sv")
+) + ["tb/ttm_tb.sv"]
+RUNS = [line.strip() for line in (ROOT / "tb/runs.txt").read_text().splitlines()
+        if line.strip() and not line.startswith("#")]
+
+SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
+CORE_CLOCK = {"port": "core_clk", "period_ns": 8.474, "target_ns": 8.474}
+
+
+def common(top, files, clocks, sdc, bench):
+    return {
+        "top": top,
+        "files": files,
+        "inc": [],
+        "clocks": clocks,
+        "reset": {"port": "rst_n", "active": "low", "sync": False},
+        "bench": bench,
+        "spec": "doc/specification.rst",
+        "model": "tb/ttm_ref_pkg.sv",
+        "macros": SRAMS + (["ttm_beam"] if top == "ttm_top" else []),
+        "platform": "ihp-sg13g2",
+        "flow": {"config": "Makefile", "sdc": sdc},
+        "goal": {"figure": None, "claimed": None},
+        "lineage": {"kind": "own", "documents": []},
+    }
+
+
+bench = {
+    "top": "ttm_tb",
+    "files": BENCH_FILES,
+    "inc": ["tb"],
+    "data": [],
+    "seconds": 40,
+    "plusargs": RUNS,
+    "timescale": "1ns/1ps",
+}
+
+top_clocks = [CORE_CLOCK] + [
+    {"port": f"fe_clk{n}", "period_ns": 10.0, "target_ns": 10.0} for n in range(4)
+] + [{"port": "rec_clk", "period_ns": 10.0, "target_ns": 10.0}]
+
+top = common("ttm_top", BEAM_FILES + TOP_FILES, top_clocks,
+             ["constraints/ttm_top_func.sdc"], bench)
+
+beam_bench = dict(bench)
+beam_bench["files"] = TOP_FILES + BENCH_FILES
+beam_bench["instance"] = "dut.u_beam0"
+beam = common("ttm_beam", BEAM_FILES, [CORE_CLOCK],
+              ["constraints/ttm_beam_func.sdc"], beam_bench)
+
+(ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
+(ROOT / "designs").mkdir(exist_ok=True)
+(ROOT / "designs/ttm_beam.json").write_text(json.dumps(beam, indent=2) + "\n")
