@@ -26,6 +26,10 @@ reference = $(SYNTH) ref --top $(1) --lib $(CELL_LIB) \
 LAYOUT := laypnr
 layout = THREADS=$(THREADS) $(LAYOUT) -threads $(THREADS) -exit $(1)
 
+# $(call layout_check,SCRIPT,SECONDS) runs a check script, which fails
+# once it runs past its time limit
+layout_check = THREADS=$(THREADS) timeout $(2) $(LAYOUT) -threads $(THREADS) -exit $(1)
+
 # Pictures and GDS merge
 OPENROAD := openroad
 picture = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit $(1)
@@ -33,6 +37,11 @@ KLAYOUT := klayout
 # $(call gds_merge,DEF,TOP,OUT,LEFS,GDS)
 gds_merge = $(KLAYOUT) -zz -rd tech_file=$(PLATFORM)/sg13g2.lyt -rd map_file=$(PLATFORM)/sg13g2.map \
 	-rd lefs="$(4)" -rd gds="$(5)" -rd def_file=$(1) -rd top=$(2) -rd out=$(3) -r scripts/gds_merge.py
+# $(call gds_finish,GDS,DEF,TOP,OUT,SCRIPT) runs a script with the kit's
+# technology and cell libraries loaded (seal ring, fill)
+KIT_KLAYOUT := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+gds_finish = PDK=ihp-sg13g2 KLAYOUT_PATH=$(KIT_KLAYOUT) $(KLAYOUT) -n sg13g2 -zz \
+	-rd gds=$(1) -rd def_file=$(2) -rd top=$(3) -rd out=$(4) -r $(5)
 
 # ----------------------------------------------------------------
 # Equivalence
@@ -54,3 +63,7 @@ SIGNOFF := signoff
 # $(call simulate,TOP,FILES,SEED,PLUSARGS) compiles and runs in four states
 SIMULATOR := poppy
 simulate = $(SIMULATOR) sim --timescale 1ns/1ps $(2) --top $(1) --seed $(3) $(4)
+# $(call simulate_netlist,TOP,FILES,SEED,SECONDS) runs a gate-level
+# netlist from X, with the cells' timing paths and checks off, and fails
+# once it runs past its time limit
+simulate_netlist = timeout $(4) $(SIMULATOR) sim --timescale 1ns/1ps -nospecify $(2) --top $(1) --seed $(3)
