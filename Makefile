@@ -161,6 +161,7 @@ equiv-beam: $(BEAM)/place.odb
 # Chip level
 # ----------------------------------------------------------------
 -include flow/ttm_top/top.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,184 @@
+# ----------------------------------------------------------------
+# check_pin_margins.tcl  Lane and output pin margins per corner
+# ----------------------------------------------------------------
+
+source scripts/check_common.tcl
+
+# The specification's pin targets
+set mismatch_limit 0.8
+set spread_limit   0.6
+set window_limit   1.0
+
+set corner [corner_name]
+read_flat_chip $corner func
+seed_faults
+
+proc lanes_of_link {link} {
+  set lanes {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend lanes "fe_lane${link}\[$bit\]"
+  }
+  lappend lanes fe_valid$link
+  return $lanes
+}
+
+# The path from a port, by the port's transition, to each register that
+# it reaches; every lane must reach one.
+proc lane_paths {port delay edge} {
+  set ends [find_timing_paths -from [get_ports $port] -${edge}_from [get_ports $port] -path_delay $delay \
+    -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    fail "lane $port reaches no register"
+  }
+  return $ends
+}
+
+# ----------------------------------------------------------------
+# Slack of each lane and output, with the constraints' derates
+# ----------------------------------------------------------------
+
+# Worst setup and hold slack over a port's paths, both transitions
+proc port_slacks {port direction} {
+  set worst {}
+  foreach {delay check} {max setup min hold} {
+    set least ""
+    foreach edge {rise fall} {
+      if {$direction eq "in"} {
+        set ends [lane_paths $port $delay $edge]
+      } else {
+        set ends [find_timing_paths -to [get_ports $port] -${edge}_to [get_ports $port] -path_delay $delay]
+      }
+      foreach end $ends {
+        set slack [ns [$end slack]]
+        if {$least eq "" || $slack < $least} {
+          set least $slack
+        }
+      }
+    }
+    if {$least eq ""} {
+      fail "$port has no $check check"
+    }
+    lappend worst $least
+  }
+  return $worst
+}
+
+array set slacks {}
+foreach link {0 1 2 3} {
+  foreach port [lanes_of_link $link] {
+    set slacks($port) [port_slacks $port in]
+  }
+}
+set outputs out_valid
+for {set bit 0} {$bit < 16} {incr bit} {
+  lappend outputs "out_data\[$bit\]"
+}
+foreach port $outputs {
+  set slacks($port) [port_slacks $port out]
+}
+
+# ----------------------------------------------------------------
+# Output window, with the constraints' derates
+# ----------------------------------------------------------------
+
+# The switching time of a pin against the out_fclk rising edge at its pin,
+# launched by one rec_clk edge: late data against the early forwarded
+# clock, early data against the late one. The shared rec_clk buffers get
+# no credit, since the clock is itself the data here.
+set fclk_pin [get_ports out_fclk]
+set fclk_late  [get_property $fclk_pin arrival_max_rise]
+set fclk_early [get_property $fclk_pin arrival_min_rise]
+
+array set offsets {}
+foreach port $outputs {
+  foreach edge {rise fall} {
+    set late  [get_property [get_ports $port] arrival_max_$edge]
+    set early [get_property [get_ports $port] arrival_min_$edge]
+    set offsets($port,$edge) [list [expr {$early - $fclk_late}] [expr {$late - $fclk_early}]]
+  }
+}
+
+# ----------------------------------------------------------------
+# Lane mismatch, without derates
+# ----------------------------------------------------------------
+
+# Data delay from the lane's chip pin to the capture register's D, less
+# the clock delay from the clock's chip pin to that register's clock pin,
+# for rising and for falling data. The derates belong to the slack above.
+unset_timing_derate
+
+proc lane_mismatch {port edge} {
+  set link [string index [regsub {^fe_(lane|valid)} $port ""] 0]
+  set clock_pad [pad_pin_of_port fe_clk$link]
+  set data_pad [get_full_name [pad_pin_of_port $port]]
+  set worst ""
+  foreach end [lane_paths $port max $edge] {
+    set points [get_property $end points]
+    set start ""
+    foreach point $points {
+      if {[get_full_name [get_property $point pin]] eq $data_pad} {
+        set start [get_property $point arrival]
+      }
+    }
+    if {$start eq ""} {
+      fail "the path of $port does not pass its pad pin"
+    }
+    set data [expr {[get_property [lindex $points end] arrival] - $start}]
+    set clock_pin [get_pins -of_objects [get_property [$end pin] instance] -filter "is_register_clock == 1"]
+    set clock [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_pad arrival_max_fall]}]
+    set mismatch [expr {$data - $clock}]
+    if {$worst eq "" || abs($mismatch) > abs($worst)} {
+      set worst $mismatch
+    }
+  }
+  return $worst
+}
+
+# ----------------------------------------------------------------
+# Input lanes
+# ----------------------------------------------------------------
+
+puts ""
+puts "Input lanes: clock-to-data mismatch, pin to capture register (limit +/-$mismatch_limit ns),"
+puts "spread within a link (limit $spread_limit ns), and setup and hold slack of the lane."
+rule
+row "%-13s %9s %9s %9s %9s %9s  %s" lane "rise (ns)" "fall (ns)" margin "setup" "hold" verdict
+rule
+foreach link {0 1 2 3} {
+  set values {}
+  foreach port [lanes_of_link $link] {
+    set rise [lane_mismatch $port rise]
+    set fall [lane_mismatch $port fall]
+    lappend values $rise $fall
+    set margin [expr {$mismatch_limit - max(abs($rise), abs($fall))}]
+    lassign $slacks($port) setup hold
+    row "%-13s %+9.3f %+9.3f %9.3f %9.3f %9.3f  %s" $port $rise $fall $margin $setup $hold \
+      [judge [expr {$margin >= 0.0}]]
+  }
+  set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+  row "%-13s %9s %9.3f %9.3f %9s %9s  %s" "link $link" spread $spread [expr {$spread_limit - $spread}] "" "" \
+    [judge [expr {$spread <= $spread_limit}]]
+  rule
+}
+
+# ----------------------------------------------------------------
+# Output pins
+# ----------------------------------------------------------------
+
+puts ""
+puts "Output pins: switching time against the out_fclk rising edge at the pins,"
+puts "early and late (window +/-$window_limit ns), and setup and hold slack of the pin."
+rule
+row "%-13s %-5s %9s %9s %9s %9s %9s  %s" pin edge "early" "late" margin setup hold verdict
+rule
+foreach port $outputs {
+  lassign $slacks($port) setup hold
+  foreach edge {rise fall} {
+    lassign $offsets($port,$edge) early late
+    set margin [expr {min($window_limit + $early, $window_limit - $late)}]
+    row "%-13s %-5s %+9.3f %+9.3f %9.3f %9.3f %9.3f  %s" $port $edge $early $late $margin $setup $hold \
+      [judge [expr {$margin >= 0.0}]]
+  }
+}
+puts "out_fclk rising at its pin: early [format %.3f $fclk_early] ns, late [format %.3f $fclk_late] ns after the rec_clk edge"
+finish "pin margins, corner $corner"
