@@ -7,6 +7,7 @@ module ttm_clock_inv (
   output logic clk_n
 );
 
+  (* dont_touch = "true" *)
   sg13g2_inv_4 u_clock_inv (
     .A (clk),
     .Y (clk_n)
