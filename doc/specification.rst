@@ -40,7 +40,8 @@ shot unit                   core_clk       markers grouped across links, group n
 beam pipeline               core_clk       decode, extend, calibrate, correct, tag, gate, admit
 channel FIFO                core_clk       512 words per channel, two-port SRAM
 prefetch and beam tree      core_clk       three 2:1 nodes, one record per cycle
-partition port              core_clk       registered on both sides, four-entry buffer at the top
+partition port              core_clk       registered on both sides, input register and four-entry
+                                           buffer at the top
 top tree                    core_clk       three 2:1 nodes over the four beams
 output FIFO                 core_clk to    32 records of 64 bits
                             rec_clk
@@ -215,7 +216,7 @@ Reset                   Slowest clock cleared  Minimum length      Time
 ======================  =====================  ==================  =========
 rst_n                   fe_clkn, rec_clk       2 cycles            20 ns
 link soft reset n       fe_clkn                2 cycles            20 ns
-beam soft reset b       core_clk               4 cycles            33.9 ns
+beam soft reset b       core_clk               5 cycles            42.4 ns
 output path             rec_clk                8 cycles            80 ns
 ======================  =====================  ==================  =========
 
@@ -236,7 +237,7 @@ pointers and both pointer synchronizers are clear. Two fe_clkn cycles
 cover the core side's entry with one cycle to spare.
 
 A beam soft reset must clear the partition port's credit loop, which is
-four core_clk cycles long (section 11.3). Held for four cycles, every
+five core_clk cycles long (section 11.3). Held for five cycles, every
 credit that the top granted before the reset has expired from the top's
 count of records in flight when the beam leaves reset, so the beam starts
 with no credit outstanding.
@@ -311,9 +312,10 @@ the link FIFOs. A marker that finds no open group opens group n+1 and
 starts a window of SHOT_WINDOW core_clk cycles, and the markers of the
 other links within the window join it. Each marker reaches its beam with
 its group number on in_shot[31:0], which otherwise carries the latest
-group. The shot unit sits in the north strip, and each link's core side
-delays its words by the fixed round trip to the shot unit, so that a
-marker and its group number arrive together.
+group. The shot unit sits in the north strip. Each link's words reach
+it from a word register at the link FIFO's read side, and the shot unit
+registers its decisions once more before it drives the words and the
+group number, so that a marker and its group number arrive together.
 
 The top sends a resynchronisation word (type 11, bits [29:0] zero) to a
 link's beam after the link's soft reset is released, after the link
@@ -449,9 +451,11 @@ partition port.
 The port is registered on both sides. ttm_beam drives rec_valid and
 rec_data[63:0] from its root buffer. While rec_valid is low rec_data
 carries the beam's bound, with rec_data[32] as the no-bound flag. The top
-returns rec_ready from a four-entry buffer per beam, asserted while the
-buffer has room for every record that may already be on its way. The
-depth is derived in section 11.3.
+registers rec_valid and rec_data on arrival, and its four-entry buffer
+per beam and its bound registers take them from that input register. It
+returns rec_ready, asserted while the input register and the buffer have
+room for every record that may already be on its way. The depth is
+derived in section 11.3.
 
 5.7 Top tree, mask and flush
 ----------------------------
@@ -877,15 +881,24 @@ every cycle. Two entries would give two records in three cycles.
 11.3 Partition port depth
 -------------------------
 
-A pop from the top's port buffer in cycle p is seen in the top's
-registered rec_ready in cycle p+1. The beam registers it on entry and may
-assert rec_valid in cycle p+3, two cycles after rec_ready was high, and
-the top registers the record into the buffer, where it can be popped in
-cycle p+4. The loop is four cycles, so four entries sustain one record
-per cycle. With two the port would give one record in two cycles, and
-with rec_ready not held back a record could arrive to a full buffer. The
-top asserts rec_ready only while the free entries exceed the records that
-may be in flight, the credits granted in the last three cycles.
+The top registers the port on arrival, because a partition's record pins
+lie up to 1.8 mm from the top's buffer. A pop from the top's port buffer
+in cycle p is seen in the top's registered rec_ready in cycle p+1. The
+beam registers it on entry and may assert rec_valid in cycle p+3, two
+cycles after rec_ready was high. The record is held in the top's input
+register in cycle p+4 and reaches the buffer, where it can be popped, in
+cycle p+5. The loop is five cycles, so five records must be held to
+sustain one record per cycle. The top holds them in the four entries and
+the input register, which counts as a fifth slot.
+
+A record stays in the input register for one cycle, unless the four
+entries are full and none is popped, and it then stays until one is. No
+record can arrive meanwhile, because the top asserts rec_ready only
+while the entries and the input register, less this cycle's pop, plus
+the credits granted in the last three cycles, are at most four. With
+four slots in all the port would give four records in five cycles, and
+with the input register left out of the count a record could arrive
+while it still holds one.
 
 
 12 Planning estimates

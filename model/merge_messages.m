@@ -115,11 +115,12 @@ var
   port_id:   array [beam_t] of id_t;
   port_b:    array [beam_t] of bound_t;
 
-  -- top port buffer, credits and node
+  -- top input register, port buffer, credits and node
   credit:    array [beam_t] of array [0..2] of boolean;
+  in_reg:    array [beam_t] of id_t;
+  in_b:      array [beam_t] of bound_t;
   slot:      array [beam_t] of array [0..3] of id_t;
   slot_n:    array [beam_t] of 0..4;
-  in_reg:    array [beam_t] of id_t;   -- used by FAULT 8 only
   top_b:     array [beam_t] of bound_t;
   top:       node_t;
 
@@ -437,6 +438,7 @@ begin
     age_bound(leaf[b].bound);
     age_bound(root[b].bound);
     age_bound(port_b[b]);
+    age_bound(in_b[b]);
     age_bound(top_b[b]);
     -- only a word of the current shot limits the next one
     last_in[b].valid := false; undefine last_in[b].age; undefine last_in[b].time;
@@ -490,6 +492,7 @@ begin
     for k := 0 to 3 do slot[b][k] := 0; end;
     slot_n[b] := 0;
     in_reg[b] := 0;
+    in_b[b].kind := K_NONE; undefine in_b[b].age; undefine in_b[b].time;
     top_b[b].kind := K_NONE; undefine top_b[b].age; undefine top_b[b].time;
     last_in[b].valid := false; undefine last_in[b].age; undefine last_in[b].time;
     streak[b] := 0;
@@ -616,14 +619,19 @@ begin
       streak[x] := 0;
     end;
 
-    -- credit for the next cycle, from entries, pops and credits out
+    -- credit for the next cycle, from entries, the input register, pops
+    -- and credits out; the input register counts as a fifth slot
     credits := (credit[x][0] ? 1 : 0) + (credit[x][1] ? 1 : 0) + (credit[x][2] ? 1 : 0);
     pop_n := top_pop[x] ? 1 : 0;
     if FAULT = 5 then pop_n := 0; end;
     if FAULT = 2 then
+      -- input register left out of the count
       next_ready[x] := slot_n[x] + credits <= 4 + pop_n;
-    else
+    elsif FAULT = 8 then
+      -- input register counted, but not as a slot of its own
       next_ready[x] := slot_n[x] + (in_reg[x] != 0 ? 1 : 0) + credits <= 3 + pop_n;
+    else
+      next_ready[x] := slot_n[x] + (in_reg[x] != 0 ? 1 : 0) + credits <= 4 + pop_n;
     end;
 
     if top_pop[x] then
@@ -632,22 +640,24 @@ begin
       slot_n[x] := slot_n[x] - 1;
     end;
 
-    -- partition port into the top's buffer
-    if FAULT = 8 then
-      -- an input register in front of the four entries
-      if in_reg[x] != 0 then
-        assert slot_n[x] < 4 "record arrived at a full port buffer";
-        slot[x][slot_n[x]] := in_reg[x];
-        slot_n[x] := slot_n[x] + 1;
-      end;
-      in_reg[x] := port_v[x] ? port_id[x] : 0;
-      if !port_v[x] then top_b[x] := port_b[x]; end;
-    elsif port_v[x] then
-      assert slot_n[x] < 4 "record arrived at a full port buffer";
-      slot[x][slot_n[x]] := port_id[x];
+    -- the bound waiting in the input register reaches the top node
+    if in_reg[x] = 0 then
+      top_b[x] := in_b[x];
+    end;
+
+    -- input register into the entries, where there is room
+    if in_reg[x] != 0 & slot_n[x] < 4 then
+      slot[x][slot_n[x]] := in_reg[x];
       slot_n[x] := slot_n[x] + 1;
-    else
-      top_b[x] := port_b[x];
+      in_reg[x] := 0;
+    end;
+
+    -- partition port into the input register
+    if port_v[x] then
+      assert in_reg[x] = 0 "record arrived at a full port buffer";
+      in_reg[x] := port_id[x];
+    elsif in_reg[x] = 0 then
+      in_b[x] := port_b[x];
     end;
   end;
 

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------
-// ttm_port_buffer.sv  Four-entry buffer behind one beam port
+// ttm_port_buffer.sv  Input register and four entries per beam port
 // ----------------------------------------------------------------
 
 module ttm_port_buffer (
@@ -30,29 +30,52 @@ module ttm_port_buffer (
   endfunction
 
   // ----------------------------------------------------------------
+  // Input register
+  // ----------------------------------------------------------------
+
+  // The port is registered on arrival, because the beam's pins lie up to
+  // 1.8 mm away, and the entries and the bound take it from here. The
+  // register counts as a fifth slot in the credit, so it holds only a
+  // record that finds the entries full, and no record can arrive then.
+  logic        in_valid;
+  logic [31:0] in_key;
+  logic [3:0]  in_source;
+  logic [24:0] in_shot;
+  logic        write;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else if (!in_valid || write) begin
+      in_valid <= rec_valid && !ignore;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!in_valid || write) begin
+      in_key    <= rec_data[31:0];
+      in_source <= rec_data[61:58];
+      in_shot   <= rec_data[56:32];
+    end
+  end
+
+  // ----------------------------------------------------------------
   // Entries
   // ----------------------------------------------------------------
 
-  // The entries take the port directly, so a slot freed in cycle 0 is
-  // refilled in cycle 3 and four entries keep one record per cycle.
   logic [2:0]  count;
   logic [31:0] entry_key     [4];
   logic [27:0] entry_payload [4];
-  logic        write;
   logic [2:0]  write_index;
-  logic [31:0] port_key;
-  logic [27:0] port_payload;
 
-  assign write        = rec_valid && !ignore;
-  assign write_index  = count - {2'b00, pop};
-  assign port_key     = rec_data[31:0];
-  assign port_payload = {rec_data[61:58], rec_data[55:32]};
+  assign write_index = count - {2'b00, pop};
+  assign write       = in_valid && (write_index != 3'd4);
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       count <= 3'd0;
     end else begin
-      count <= count - {2'b00, pop} + {2'b00, write};
+      count <= write_index + {2'b00, write};
     end
   end
 
@@ -66,8 +89,8 @@ module ttm_port_buffer (
       assign shift = pop && (count > i[2:0] + 3'd1);
       always_ff @(posedge core_clk) begin
         if (load) begin
-          entry_key[i]     <= port_key;
-          entry_payload[i] <= port_payload;
+          entry_key[i]     <= in_key;
+          entry_payload[i] <= {in_source, in_shot[23:0]};
         end else if (shift) begin
           entry_key[i]     <= entry_key[i+1];
           entry_payload[i] <= entry_payload[i+1];
@@ -76,8 +99,8 @@ module ttm_port_buffer (
     end else begin : g_last
       always_ff @(posedge core_clk) begin
         if (load) begin
-          entry_key[i]     <= port_key;
-          entry_payload[i] <= port_payload;
+          entry_key[i]     <= in_key;
+          entry_payload[i] <= {in_source, in_shot[23:0]};
         end
       end
     end
@@ -87,11 +110,11 @@ module ttm_port_buffer (
   logic [1:0] head_flags;
   logic [1:0] flags_now;
   logic [1:0] flags_second;
-  logic [1:0] flags_port;
+  logic [1:0] flags_input;
 
   assign flags_now    = classify(shot, {entry_payload[0][23:0], entry_key[0][31:24]});
   assign flags_second = classify(shot, {entry_payload[1][23:0], entry_key[1][31:24]});
-  assign flags_port   = classify(shot, {port_payload[23:0], port_key[31:24]});
+  assign flags_input  = classify(shot, {in_shot[23:0], in_key[31:24]});
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -99,7 +122,7 @@ module ttm_port_buffer (
     end else if (pop && count >= 3'd2) begin
       head_flags <= flags_second;
     end else if (write && write_index == 3'd0) begin
-      head_flags <= flags_port;
+      head_flags <= flags_input;
     end else begin
       head_flags <= flags_now;
     end
@@ -120,10 +143,10 @@ module ttm_port_buffer (
       port_bound_none <= 1'b1;
     end else if (ignore) begin
       port_bound_none <= 1'b1;
-    end else if (!rec_valid) begin
-      port_bound_key  <= rec_data[31:0];
-      port_bound_shot <= rec_data[56:33];
-      port_bound_none <= rec_data[32];
+    end else if (!in_valid) begin
+      port_bound_key  <= in_key;
+      port_bound_shot <= in_shot[24:1];
+      port_bound_none <= in_shot[0];
     end
   end
 
@@ -153,16 +176,18 @@ module ttm_port_buffer (
   // Credit
   // ----------------------------------------------------------------
 
-  // Credits given in the last three cycles may still bring a record.
+  // Credits given in the last three cycles may still bring a record, and
+  // the input register holds one more.
   logic       credit_1;
   logic       credit_2;
-  logic [2:0] committed;
+  logic [3:0] committed;
   logic       room_kept;
   logic       room_popped;
 
-  assign committed   = count + {2'b00, rec_ready} + {2'b00, credit_1} + {2'b00, credit_2};
-  assign room_kept   = committed <= 3'd3;
-  assign room_popped = committed <= 3'd4;
+  assign committed   = {1'b0, count} + {3'b000, in_valid} + {3'b000, rec_ready}
+                     + {3'b000, credit_1} + {3'b000, credit_2};
+  assign room_kept   = committed <= 4'd4;
+  assign room_popped = committed <= 4'd5;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,6 +216,6 @@ module ttm_port_buffer (
   assign head_discard = head_record && head_flags[0];
   assign head_payload = entry_payload[0];
 
-  overflow: assert property (@(posedge core_clk) disable iff (!rst_n) write |-> (write_index != 3'd4));
+  overflow: assert property (@(posedge core_clk) disable iff (!rst_n) rec_valid && !ignore |-> !in_valid || write);
 
 endmodule

@@ -28,6 +28,9 @@ module ttm_link_rx #(
   logic        valid_q;
 
   logic        fifo_full;
+  logic        fifo_pop;
+  logic [31:0] fifo_word;
+  logic        fifo_valid;
   logic        write_en;
   logic [31:0] write_data;
   logic        framing_loss;
@@ -93,10 +96,36 @@ module ttm_link_rx #(
     .write_full  (fifo_full),
     .read_clk    (core_clk),
     .read_rst_n  (core_rst_n),
-    .read_pop    (word_pop),
-    .read_data   (word),
-    .read_valid  (word_valid)
+    .read_pop    (fifo_pop),
+    .read_data   (fifo_word),
+    .read_valid  (fifo_valid)
   );
+
+  // ----------------------------------------------------------------
+  // Word register
+  // ----------------------------------------------------------------
+
+  // The shot unit lies across the die, so words reach it from a register
+  // at the FIFO. The register refills only while empty, so the shot
+  // unit's pop ends here and never reaches the FIFO pointers. One word
+  // in two cycles is more than twice the link's word rate.
+  assign fifo_pop = fifo_valid && !word_valid;
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      word_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      word_valid <= 1'b1;
+    end else if (word_pop) begin
+      word_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (fifo_pop) begin
+      word <= fifo_word;
+    end
+  end
 
   // ----------------------------------------------------------------
   // Status to core_clk

@@ -19,6 +19,7 @@ module ttm_reg_bus (
   output logic         top_write,
   output logic [11:0]  top_addr,
   output logic [15:0]  top_wdata,
+  input  logic         top_rvalid,
   input  logic [31:0]  top_rdata,
   output logic         access_refused,
 
@@ -36,10 +37,9 @@ module ttm_reg_bus (
   logic       top_space;
   logic [1:0] beam;
   logic       beam_refused;
-  logic [1:0] cfg_beam;
   logic       cfg_busy;
-  logic       cfg_done;
   logic       cfg_read;
+  logic       zero_read;
 
   // Decode
   assign space_valid  = req_addr[14:13] == 2'b00;
@@ -72,27 +72,24 @@ module ttm_reg_bus (
   // cfg_ack clears cfg_sel at once, so cfg_sel is low in the cycle after
   // the acknowledge as the cfg handshake requires.
   assign cfg_busy = |cfg_sel;
-  assign cfg_done = cfg_ack[cfg_beam] & cfg_busy;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_sel <= '0;
-    end else if (cfg_done) begin
-      cfg_sel <= '0;
     end else if (req_valid && space_valid && !top_space && !beam_refused) begin
       cfg_sel <= 4'b0001 << beam;
+    end else begin
+      cfg_sel <= cfg_sel & ~cfg_ack;
     end
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_beam  <= '0;
       cfg_write <= 1'b0;
       cfg_read  <= 1'b0;
       cfg_addr  <= '0;
       cfg_wdata <= '0;
     end else if (req_valid && space_valid && !top_space && !beam_refused) begin
-      cfg_beam  <= beam;
       cfg_write <= req_write;
       cfg_read  <= ~req_write;
       cfg_addr  <= req_addr[9:0];
@@ -103,28 +100,49 @@ module ttm_reg_bus (
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       access_refused <= 1'b0;
+      zero_read      <= 1'b0;
     end else begin
       access_refused <= req_valid & space_valid & ~top_space & beam_refused;
+      zero_read      <= req_valid & ~req_write & (~space_valid | (~top_space & beam_refused));
     end
   end
 
+  // Beam answers, registered on arrival because the beams lie up to
+  // 1.8 mm away. Each beam's data is kept only in its acknowledge cycle,
+  // so the answers and the top registers' data are joined by an OR with
+  // no select reaching across the chip.
+  logic [127:0] cfg_rdata_q;
+  logic [3:0]   cfg_ack_q;
+  logic [31:0]  cfg_answer_data;
+  logic         cfg_answer;
+
+  for (genvar b = 0; b < 4; b++) begin : g_answer
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_rdata_q[32*b +: 32] <= '0;
+        cfg_ack_q[b]            <= 1'b0;
+      end else begin
+        cfg_rdata_q[32*b +: 32] <= cfg_rdata[32*b +: 32] & {32{cfg_ack[b]}};
+        cfg_ack_q[b]            <= cfg_ack[b];
+      end
+    end
+  end
+
+  assign cfg_answer_data = cfg_rdata_q[31:0] | cfg_rdata_q[63:32] | cfg_rdata_q[95:64] | cfg_rdata_q[127:96];
+  assign cfg_answer      = |cfg_ack_q & cfg_read;
+
   // Read response
-  // A refused beam read or an access outside both spaces reads 0.
+  // The top registers' data is 0 outside top_rvalid, and the beams' data
+  // outside their acknowledge, so a refused beam read or an access outside
+  // both spaces reads 0. rsp_rdata is taken only with rsp_valid and
+  // carries no enable, which would span all its bits.
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       rsp_valid <= 1'b0;
       rsp_rdata <= '0;
-    end else if (top_read) begin
-      rsp_valid <= 1'b1;
-      rsp_rdata <= top_rdata;
-    end else if (cfg_done && cfg_read) begin
-      rsp_valid <= 1'b1;
-      rsp_rdata <= cfg_rdata[32*cfg_beam +: 32];
-    end else if (req_valid && !req_write && (!space_valid || (!top_space && beam_refused))) begin
-      rsp_valid <= 1'b1;
-      rsp_rdata <= '0;
     end else begin
-      rsp_valid <= 1'b0;
+      rsp_valid <= top_rvalid | cfg_answer | zero_read;
+      rsp_rdata <= top_rdata | cfg_answer_data;
     end
   end
 
@@ -140,7 +158,7 @@ module ttm_reg_bus (
   // Beam resets come from CTRL writes on this bus, so none starts while
   // the bus waits for that beam's acknowledge.
   property no_reset_during_access;
-    @(posedge core_clk) cfg_busy |-> !beam_in_reset[cfg_beam];
+    @(posedge core_clk) cfg_busy |-> !(|(cfg_sel & beam_in_reset));
   endproperty
 
   assert property (no_reset_during_access);

@@ -42,6 +42,10 @@ module ttm_shot_unit (
   logic        open_group;
   logic        close;
 
+  logic         open_q;
+  logic [3:0]   valid_q;
+  logic [127:0] word_q;
+
   // ----------------------------------------------------------------
   // Link state
   // ----------------------------------------------------------------
@@ -84,13 +88,11 @@ module ttm_shot_unit (
       group_open   <= 1'b0;
       joined       <= 4'd0;
       window_count <= 16'd0;
-      shot         <= 32'd0;
     end else begin
       if (open_group) begin
         group_open   <= 1'b1;
         joined       <= grant;
         window_count <= shot_window;
-        shot         <= shot + 32'd1;
       end else if (close) begin
         group_open <= 1'b0;
         joined     <= 4'd0;
@@ -112,12 +114,14 @@ module ttm_shot_unit (
       active_q           <= 4'd0;
       resync_pending     <= 4'd0;
       missed_group_event <= 4'd0;
-      beam_valid         <= 4'd0;
+      valid_q            <= 4'd0;
+      open_q             <= 1'b0;
     end else begin
       active_q           <= active;
       resync_pending     <= (start | (missed & ~grant)) & ~resync_pending;
       missed_group_event <= missed;
-      beam_valid         <= resync_pending | forward;
+      valid_q            <= resync_pending | forward;
+      open_q             <= open_group;
     end
   end
 
@@ -125,10 +129,31 @@ module ttm_shot_unit (
   for (genvar n = 0; n < 4; n++) begin : gen_beam
     always_ff @(posedge core_clk or negedge rst_n) begin
       if (!rst_n) begin
-        beam_word[32*n +: 32] <= 32'd0;
+        word_q[32*n +: 32] <= 32'd0;
       end else begin
-        beam_word[32*n+30 +: 2] <= forward[n] ? link_word[32*n+30 +: 2] : 2'b11;
-        beam_word[32*n    +: 30] <= link_word[32*n +: 30] & {30{forward[n]}};
+        word_q[32*n+30 +: 2] <= forward[n] ? link_word[32*n+30 +: 2] : 2'b11;
+        word_q[32*n    +: 30] <= link_word[32*n +: 30] & {30{forward[n]}};
+      end
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // Beam outputs
+  // ----------------------------------------------------------------
+
+  // The decisions above reach across the chip, so they end in one
+  // register per link and a flag, and the words and the group number
+  // leave a cycle later together. A marker still meets its group number.
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_word  <= '0;
+      beam_valid <= 4'd0;
+      shot       <= 32'd0;
+    end else begin
+      beam_word  <= word_q;
+      beam_valid <= valid_q;
+      if (open_q) begin
+        shot <= shot + 32'd1;
       end
     end
   end

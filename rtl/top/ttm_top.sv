@@ -103,6 +103,7 @@ module ttm_top (
   logic         top_write;
   logic [11:0]  top_addr;
   logic [15:0]  top_wdata;
+  logic         top_rvalid;
   logic [31:0]  top_rdata;
   logic         access_refused;
   logic [3:0]   cfg_sel;
@@ -181,25 +182,48 @@ module ttm_top (
   // Supply pads
   // ----------------------------------------------------------------
 
-  // core supply, one pair per edge
-  ttm_pad_vdd u_pad_vdd_north ();
-  ttm_pad_vss u_pad_vss_north ();
-  ttm_pad_vdd u_pad_vdd_east  ();
-  ttm_pad_vss u_pad_vss_east  ();
-  ttm_pad_vdd u_pad_vdd_south ();
-  ttm_pad_vss u_pad_vss_south ();
-  ttm_pad_vdd u_pad_vdd_west  ();
-  ttm_pad_vss u_pad_vss_west  ();
+  // The floorplan places each supply pad on the edge that its name gives.
 
-  // Pad ring supply, one pair per four outputs: 18 outputs on the east
-  // edge (out_data, out_valid, out_fclk) and 12 on the north edge
-  // (spi_miso, scan_out).
+  // core supply, six pairs
+  for (genvar i = 0; i < 1; i++) begin : g_pad_core_north
+    ttm_pad_vdd u_pad_vdd ();
+    ttm_pad_vss u_pad_vss ();
+  end
+
+  for (genvar i = 0; i < 1; i++) begin : g_pad_core_east
+    ttm_pad_vdd u_pad_vdd ();
+    ttm_pad_vss u_pad_vss ();
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pad_core_south
+    ttm_pad_vdd u_pad_vdd ();
+    ttm_pad_vss u_pad_vss ();
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pad_core_west
+    ttm_pad_vdd u_pad_vdd ();
+    ttm_pad_vss u_pad_vss ();
+  end
+
+  // Pad ring supply, twelve pairs: one per four outputs on the east edge
+  // (out_data, out_valid, out_fclk) and the north edge (spi_miso,
+  // scan_out), and two on each of the other edges.
+  for (genvar i = 0; i < 3; i++) begin : g_pad_io_north
+    ttm_pad_iovdd u_pad_iovdd ();
+    ttm_pad_iovss u_pad_iovss ();
+  end
+
   for (genvar i = 0; i < 5; i++) begin : g_pad_io_east
     ttm_pad_iovdd u_pad_iovdd ();
     ttm_pad_iovss u_pad_iovss ();
   end
 
-  for (genvar i = 0; i < 3; i++) begin : g_pad_io_north
+  for (genvar i = 0; i < 2; i++) begin : g_pad_io_south
+    ttm_pad_iovdd u_pad_iovdd ();
+    ttm_pad_iovss u_pad_iovss ();
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : g_pad_io_west
     ttm_pad_iovdd u_pad_iovdd ();
     ttm_pad_iovss u_pad_iovss ();
   end
@@ -486,6 +510,7 @@ module ttm_top (
     .top_write      (top_write),
     .top_addr       (top_addr),
     .top_wdata      (top_wdata),
+    .top_rvalid     (top_rvalid),
     .top_rdata      (top_rdata),
     .access_refused (access_refused),
     .beam_in_reset  (beam_in_reset),
@@ -504,6 +529,7 @@ module ttm_top (
     .reg_write      (top_write),
     .reg_addr       (top_addr),
     .reg_wdata      (top_wdata),
+    .reg_rvalid     (top_rvalid),
     .reg_rdata      (top_rdata),
     .access_refused (access_refused),
     .link_reset     (link_reset),

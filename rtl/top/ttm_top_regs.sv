@@ -11,6 +11,7 @@ module ttm_top_regs (
   input  logic        reg_write,
   input  logic [11:0] reg_addr,
   input  logic [15:0] reg_wdata,
+  output logic        reg_rvalid,
   output logic [31:0] reg_rdata,
   input  logic        access_refused,
 
@@ -57,9 +58,24 @@ module ttm_top_regs (
   localparam logic [11:0] AddrTopDiscard = 12'h019;
   localparam logic [11:0] AddrOutRecords = 12'h01A;
 
+  // Readable registers in the order of the read select
+  localparam int Readable   = 20;
+  localparam int ReadStatus = 8;
+
+  localparam logic [11:0] ReadAddress [Readable] = '{
+    AddrId,         AddrCtrl,       AddrLinkEn,     AddrBeamMask,   AddrShotWindow,
+    AddrShot,       AddrBistCtrl,   AddrBistFail,   AddrStatus,     12'h010,
+    12'h011,        12'h012,        12'h013,        12'h014,        12'h015,
+    12'h016,        12'h017,        AddrTopStale,   AddrTopDiscard, AddrOutRecords
+  };
+
   logic [8:0]  ctrl;
   logic        refused_flag;
   logic        status_read;
+  logic        read_1;
+  logic [Readable-1:0] read_select;
+  logic [31:0] read_value [Readable];
+  logic [31:0] read_data;
   logic [15:0] framing_loss_count [4];
   logic [15:0] missed_group_count [4];
   logic [15:0] top_stale_count;
@@ -90,7 +106,7 @@ module ttm_top_regs (
   assign bist_start = reg_write & reg_addr == AddrBistCtrl & reg_wdata[0];
 
   // Refused beam access, sticky until STATUS is read
-  assign status_read = reg_read & reg_addr == AddrStatus;
+  assign status_read = read_select[ReadStatus];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -139,32 +155,61 @@ module ttm_top_regs (
     end
   end
 
-  // Read multiplexer
+  // ----------------------------------------------------------------
+  // Read path
+  // ----------------------------------------------------------------
+
+  // The read takes two registers, a decoded select and the data, so no
+  // path runs from the bus address through the multiplexer to the bus.
+  // The data register is 0 outside reg_rvalid.
+  for (genvar i = 0; i < Readable; i++) begin : g_select
+    always_ff @(posedge core_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_select[i] <= 1'b0;
+      end else begin
+        read_select[i] <= reg_read && (reg_addr == ReadAddress[i]);
+      end
+    end
+  end
+
+  assign read_value[0]  = IdValue;
+  assign read_value[1]  = {23'd0, ctrl};
+  assign read_value[2]  = {28'd0, link_enable};
+  assign read_value[3]  = {28'd0, beam_mask};
+  assign read_value[4]  = {16'd0, shot_window};
+  assign read_value[5]  = shot;
+  assign read_value[6]  = {28'd0, bist_refused, bist_done, bist_busy, 1'b0};
+  assign read_value[7]  = {12'd0, bist_fail};
+  assign read_value[8]  = {18'd0, refused_flag, link_framed, out_in_reset, beam_in_reset, link_in_reset};
+  assign read_value[9]  = {16'd0, framing_loss_count[0]};
+  assign read_value[10] = {16'd0, framing_loss_count[1]};
+  assign read_value[11] = {16'd0, framing_loss_count[2]};
+  assign read_value[12] = {16'd0, framing_loss_count[3]};
+  assign read_value[13] = {16'd0, missed_group_count[0]};
+  assign read_value[14] = {16'd0, missed_group_count[1]};
+  assign read_value[15] = {16'd0, missed_group_count[2]};
+  assign read_value[16] = {16'd0, missed_group_count[3]};
+  assign read_value[17] = {16'd0, top_stale_count};
+  assign read_value[18] = {16'd0, top_discard_count};
+  assign read_value[19] = {16'd0, out_record_count};
+
   always_comb begin
-    reg_rdata = '0;
-    case (reg_addr)
-      AddrId:         reg_rdata = IdValue;
-      AddrCtrl:       reg_rdata[8:0] = ctrl;
-      AddrLinkEn:     reg_rdata[3:0] = link_enable;
-      AddrBeamMask:   reg_rdata[3:0] = beam_mask;
-      AddrShotWindow: reg_rdata[15:0] = shot_window;
-      AddrShot:       reg_rdata = shot;
-      AddrBistCtrl:   reg_rdata[3:1] = {bist_refused, bist_done, bist_busy};
-      AddrBistFail:   reg_rdata[19:0] = bist_fail;
-      AddrStatus:     reg_rdata[13:0] = {refused_flag, link_framed, out_in_reset, beam_in_reset, link_in_reset};
-      12'h010:        reg_rdata[15:0] = framing_loss_count[0];
-      12'h011:        reg_rdata[15:0] = framing_loss_count[1];
-      12'h012:        reg_rdata[15:0] = framing_loss_count[2];
-      12'h013:        reg_rdata[15:0] = framing_loss_count[3];
-      12'h014:        reg_rdata[15:0] = missed_group_count[0];
-      12'h015:        reg_rdata[15:0] = missed_group_count[1];
-      12'h016:        reg_rdata[15:0] = missed_group_count[2];
-      12'h017:        reg_rdata[15:0] = missed_group_count[3];
-      AddrTopStale:   reg_rdata[15:0] = top_stale_count;
-      AddrTopDiscard: reg_rdata[15:0] = top_discard_count;
-      AddrOutRecords: reg_rdata[15:0] = out_record_count;
-      default:        ;
-    endcase
+    read_data = '0;
+    for (int i = 0; i < Readable; i++) begin
+      read_data = read_data | (read_value[i] & {32{read_select[i]}});
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_1     <= 1'b0;
+      reg_rvalid <= 1'b0;
+      reg_rdata  <= '0;
+    end else begin
+      read_1     <= reg_read;
+      reg_rvalid <= read_1;
+      reg_rdata  <= read_data;
+    end
   end
 
 endmodule

@@ -34,7 +34,8 @@ unit-merge:
 
 # The benches must fail on a prefetch that shows the beam bound while a
 # read is in flight, on one that gives no credit for the same-cycle pop, and
-# on a port buffer that gives no credit for the same-cycle pop.
+# on a port buffer that gives no credit for the same-cycle pop or leaves
+# its input register out of the credit.
 unit-merge-faults:
 	mkdir -p $(MERGE_BUILD)/faults
 	sed 's/assign pending         = .*/assign pending         = 1'"'"'b0;/' $(MERGE_RTL)/ttm_prefetch.sv >$(MERGE_BUILD)/faults/pending.sv
@@ -50,10 +51,14 @@ unit-merge-faults:
 	  grep '^FAIL' $(MERGE_BUILD)/faults/$$fault.log | head -3; \
 	done
 	sed 's/rec_ready <= pop ? room_popped : room_kept;/rec_ready <= room_kept;/' $(MERGE_RTL)/ttm_port_buffer.sv >$(MERGE_BUILD)/faults/port.sv
+	sed 's/= {1.b0, count} + {3.b000, in_valid} + /= {1'"'"'b0, count} + /' $(MERGE_RTL)/ttm_port_buffer.sv >$(MERGE_BUILD)/faults/input.sv
 	! cmp -s $(MERGE_RTL)/ttm_port_buffer.sv $(MERGE_BUILD)/faults/port.sv
-	$(VERILATOR_BENCH) --top-module tb_top_merge -Mdir $(MERGE_BUILD)/faults/port $(MERGE_TESTS)/tb_top_merge.sv \
-	  $(MERGE_RTL)/ttm_top_merge.sv $(MERGE_BUILD)/faults/port.sv $(MERGE_RTL)/ttm_merge_node.sv >/dev/null
-	if $(MERGE_BUILD)/faults/port/Vtb_top_merge | tee $(MERGE_BUILD)/faults/port.log | grep -q '^PASS'; then \
-	  echo "port: bench passed a faulty port buffer"; exit 1; \
-	fi
-	grep '^FAIL' $(MERGE_BUILD)/faults/port.log | head -3
+	! cmp -s $(MERGE_RTL)/ttm_port_buffer.sv $(MERGE_BUILD)/faults/input.sv
+	for fault in port input; do \
+	  $(VERILATOR_BENCH) --top-module tb_top_merge -Mdir $(MERGE_BUILD)/faults/$$fault $(MERGE_TESTS)/tb_top_merge.sv \
+	    $(MERGE_RTL)/ttm_top_merge.sv $(MERGE_BUILD)/faults/$$fault.sv $(MERGE_RTL)/ttm_merge_node.sv >/dev/null || exit 1; \
+	  if $(MERGE_BUILD)/faults/$$fault/Vtb_top_merge 2>&1 | tee $(MERGE_BUILD)/faults/$$fault.log | grep -q '^PASS'; then \
+	    echo "$$fault: bench passed a faulty port buffer"; exit 1; \
+	  fi; \
+	  grep -E '^FAIL|Assertion failed' $(MERGE_BUILD)/faults/$$fault.log | head -3; \
+	done

@@ -26,6 +26,7 @@ module tb_reg_path;
   logic         top_write;
   logic [11:0]  top_addr;
   logic [15:0]  top_wdata;
+  logic         top_rvalid;
   logic [31:0]  top_rdata;
   logic         access_refused;
   logic [3:0]   beam_in_reset = 4'b0000;
@@ -91,6 +92,7 @@ module tb_reg_path;
     .top_write      (top_write),
     .top_addr       (top_addr),
     .top_wdata      (top_wdata),
+    .top_rvalid     (top_rvalid),
     .top_rdata      (top_rdata),
     .access_refused (access_refused),
     .beam_in_reset  (beam_in_reset),
@@ -109,6 +111,7 @@ module tb_reg_path;
     .reg_write      (top_write),
     .reg_addr       (top_addr),
     .reg_wdata      (top_wdata),
+    .reg_rvalid     (top_rvalid),
     .reg_rdata      (top_rdata),
     .access_refused (access_refused),
     .link_reset     (link_reset),
