@@ -104,6 +104,7 @@ module ttm_beam
   logic        count_resync;
   logic        count_no_marker;
   logic        count_disabled;
+  logic        entry_valid;
   logic [3:0]  count_watermark;
   logic [3:0]  count_full;
   logic [15:0] count_event;
@@ -131,11 +132,24 @@ module ttm_beam
   // Pipeline
   // ----------------------------------------------------------------
 
+  // A disabled beam drops hits and markers at its entry, so that the
+  // pipeline empties and the beam can drain while its link runs on.
+  // Reserved and resynchronisation words still pass.
+  assign entry_valid = in_valid && (enable || in_word[31]);
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count_disabled <= 1'b0;
+    end else begin
+      count_disabled <= in_valid && !enable && !in_word[31];
+    end
+  end
+
   ttm_beam_decode u_decode (
     .core_clk       (core_clk),
     .rst_n          (rst_n),
     .in_word        (in_word),
-    .in_valid       (in_valid),
+    .in_valid       (entry_valid),
     .in_shot        (in_shot),
     .decode_valid   (decode_valid),
     .decode_type    (decode_type),
@@ -256,7 +270,6 @@ module ttm_beam
     .count_reserved  (count_reserved),
     .count_resync    (count_resync),
     .count_no_marker (count_no_marker),
-    .count_disabled  (count_disabled),
     .count_watermark (count_watermark),
     .count_full      (count_full),
     .leave_valid     (leave_valid),

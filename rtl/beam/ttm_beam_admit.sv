@@ -17,7 +17,6 @@ module ttm_beam_admit
   output logic        count_reserved,
   output logic        count_resync,
   output logic        count_no_marker,
-  output logic        count_disabled,
   output logic [3:0]  count_watermark,
   output logic [3:0]  count_full,
   output logic        leave_valid,
@@ -42,7 +41,6 @@ module ttm_beam_admit
   assign count_reserved = gate_valid && (gate_kind == KIND_RESERVED);
   assign count_resync = gate_valid && (gate_kind == KIND_RESYNC);
   assign count_no_marker = gate_valid && (gate_kind == KIND_NO_MARKER);
-  assign count_disabled = gate_valid && (gate_kind == KIND_DISABLED);
 
   // Accepted words move the bound, dropped or not
   assign leave_valid = hit || count_marker;

@@ -42,16 +42,10 @@ module ttm_beam_tag
   always_comb begin
     case (correct_type)
       2'b00: begin
-        if (!enable) begin
-          kind = KIND_DISABLED;
-        end else if (wait_marker) begin
-          kind = KIND_NO_MARKER;
-        end else begin
-          kind = KIND_HIT;
-        end
+        kind = wait_marker ? KIND_NO_MARKER : KIND_HIT;
       end
       2'b01: begin
-        kind = enable ? KIND_MARKER : KIND_DISABLED;
+        kind = KIND_MARKER;
       end
       2'b10: begin
         kind = KIND_RESERVED;

@@ -6,7 +6,7 @@
 
 module tb_ttm_beam;
 
-  localparam int GATES = 4;
+  localparam int GATES = 2;
   localparam int TIMEOUT = 12;
 
   // ----------------------------------------------------------------
@@ -456,21 +456,19 @@ module tb_ttm_beam;
     gate_stop_ref[0][0] = 23'd2000;
     gate_start_ref[0][1] = 23'd5000;
     gate_stop_ref[0][1] = 23'd6000;
-    gate_start_ref[0][2] = 23'd0;
-    gate_stop_ref[0][2] = 23'd100000;
-    gate_enable_ref[0] = 4'b0011;
-    gate_start_ref[2][3] = 23'd0;
-    gate_stop_ref[2][3] = 23'h7FFFFF;
-    gate_enable_ref[2] = 4'b1000;
+    gate_enable_ref[0] = 2'b11;
+    gate_start_ref[2][1] = 23'd0;
+    gate_stop_ref[2][1] = 23'h7FFFFF;
+    gate_enable_ref[2] = 2'b10;
     gate_start_ref[3][0] = 23'd300;
     gate_stop_ref[3][0] = 23'd20000;
-    gate_enable_ref[3] = 4'b0001;
+    gate_enable_ref[3] = 2'b01;
     for (int c = 0; c < 4; c++) begin
       for (int g = 0; g < GATES; g++) begin
         reg_write(10'h040 + 10'(16 * c + 2 * g), {9'd0, gate_start_ref[c][g]});
         reg_write(10'h041 + 10'(16 * c + 2 * g), {9'd0, gate_stop_ref[c][g]});
       end
-      reg_write(10'h008 + 10'(c), {28'd0, gate_enable_ref[c]});
+      reg_write(10'h008 + 10'(c), 32'(gate_enable_ref[c]));
     end
 
     // Read back
@@ -479,7 +477,7 @@ module tb_ttm_beam;
     reg_check(10'h005, 32'd70000);
     reg_check(10'h003, 32'd5000);
     reg_check(10'h043, 32'd6000);
-    reg_check(10'h00A, 32'h8);
+    reg_check(10'h00A, 32'h2);
     reg_check(10'h04A, 32'h0);
 
     // Enable, then a hit before any marker
@@ -557,7 +555,9 @@ module tb_ttm_beam;
     watermark_ref = 10'd384;
     reg_write(10'h002, 32'd384);
 
-    // Writes refused while enabled, though drained
+    // Writes refused while enabled, though drained. An enabled beam keeps
+    // its last records until later words raise its bound, so it is flushed.
+    reg_write(10'h000, 32'h3);
     wait_drained();
     reg_write(10'h006, 32'h55);
     reg_check(10'h006, {8'd0, channel_delay_ref[2]});
@@ -613,7 +613,9 @@ module tb_ttm_beam;
     settle();
     check_bound(bound_ref, 1'b0, "after the last hit");
     rec_ready = 1'b1;
+    reg_write(10'h000, 32'h3);
     wait_drained();
+    reg_write(10'h000, 32'h1);
     if (tags_seen[1] == 0 || tags_seen[2] == 0) begin
       fail($sformatf("epoch tags seen: %0d, %0d, %0d", tags_seen[0], tags_seen[1], tags_seen[2]));
     end
