@@ -6,7 +6,7 @@ module ttm_bist_seq (
   input  logic        core_clk,
   input  logic        rst_n,
   input  logic        start,
-  input  logic [3:0]  beam_mask,
+  input  logic [3:0]  beam_busy,
   output logic        busy,
   output logic        done,
   output logic        refused,
@@ -37,7 +37,7 @@ module ttm_bist_seq (
   logic [11:0] step;
   logic        accept;
 
-  assign accept = start & state == Idle & beam_mask == 4'b0000;
+  assign accept = start & state == Idle & beam_busy == 4'b0000;
 
   // Sequence
   // step is {pattern, read pass, address}

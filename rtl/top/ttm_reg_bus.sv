@@ -25,12 +25,14 @@ module ttm_reg_bus (
 
   // beam cfg ports
   input  logic [3:0]   beam_in_reset,
+  input  logic         bist_busy,
   output logic [3:0]   cfg_sel,
   output logic         cfg_write,
   output logic [9:0]   cfg_addr,
   output logic [31:0]  cfg_wdata,
   input  logic [127:0] cfg_rdata,
-  input  logic [3:0]   cfg_ack
+  input  logic [3:0]   cfg_ack,
+  output logic [3:0]   beam_enabled
 );
 
   logic       space_valid;
@@ -45,7 +47,8 @@ module ttm_reg_bus (
   assign space_valid  = req_addr[14:13] == 2'b00;
   assign top_space    = ~req_addr[12];
   assign beam         = req_addr[11:10];
-  assign beam_refused = beam_in_reset[beam];
+  // A beam in reset, or any beam during BIST, takes no register access
+  assign beam_refused = beam_in_reset[beam] | bist_busy;
 
   // Top register strobes
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -162,5 +165,21 @@ module ttm_reg_bus (
   endproperty
 
   assert property (no_reset_during_access);
+
+  // Beam enables, as last written to each beam's CTRL register, so that
+  // BIST can refuse to start while a beam may still use its SRAMs
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      beam_enabled <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        if (beam_in_reset[b]) begin
+          beam_enabled[b] <= 1'b0;
+        end else if (cfg_sel[b] && cfg_ack[b] && cfg_write && (cfg_addr == 10'h000)) begin
+          beam_enabled[b] <= cfg_wdata[0];
+        end
+      end
+    end
+  end
 
 endmodule

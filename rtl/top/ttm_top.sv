@@ -68,6 +68,7 @@ module ttm_top (
   logic         out_reset_ack;
   logic [3:0]   link_in_reset;
   logic [3:0]   beam_in_reset;
+  logic [3:0]   beam_enabled;
   logic         out_in_reset;
 
   logic [3:0]   capture_clk;
@@ -514,12 +515,14 @@ module ttm_top (
     .top_rdata      (top_rdata),
     .access_refused (access_refused),
     .beam_in_reset  (beam_in_reset),
+    .bist_busy      (bist_busy),
     .cfg_sel        (cfg_sel),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata),
-    .cfg_ack        (cfg_ack)
+    .cfg_ack        (cfg_ack),
+    .beam_enabled   (beam_enabled)
   );
 
   ttm_top_regs u_top_regs (
@@ -559,7 +562,7 @@ module ttm_top (
     .core_clk     (core_clk_in),
     .rst_n        (core_rst_n),
     .start        (bist_start),
-    .beam_mask    (beam_mask),
+    .beam_busy    (beam_enabled | beam_in_reset),
     .busy         (bist_busy),
     .done         (bist_done),
     .refused      (bist_refused),

@@ -39,6 +39,7 @@ module tb_reg_path;
 
   logic [3:0]   link_reset;
   logic [3:0]   beam_reset;
+  logic [3:0]   beam_enabled;
   logic         out_reset;
   logic [3:0]   link_enable;
   logic [3:0]   beam_mask;
@@ -96,12 +97,14 @@ module tb_reg_path;
     .top_rdata      (top_rdata),
     .access_refused (access_refused),
     .beam_in_reset  (beam_in_reset),
+    .bist_busy      (bist_busy),
     .cfg_sel        (cfg_sel),
     .cfg_write      (cfg_write),
     .cfg_addr       (cfg_addr),
     .cfg_wdata      (cfg_wdata),
     .cfg_rdata      (cfg_rdata),
-    .cfg_ack        (cfg_ack)
+    .cfg_ack        (cfg_ack),
+    .beam_enabled   (beam_enabled)
   );
 
   ttm_top_regs u_regs (
@@ -141,7 +144,7 @@ module tb_reg_path;
     .core_clk     (core_clk),
     .rst_n        (rst_n),
     .start        (bist_start),
-    .beam_mask    (beam_mask),
+    .beam_busy    (beam_enabled | beam_in_reset),
     .busy         (bist_busy),
     .done         (bist_done),
     .refused      (bist_refused),
@@ -319,7 +322,8 @@ module tb_reg_path;
     reg_check(15'h4000 | 15'h000, 32'h0, "address bit 14");
     reg_check(15'h004, 32'h1234, "SHOT_WINDOW after an ignored write");
 
-    // BIST refused while beams are in the merge
+    // BIST refused while a beam is enabled
+    reg_write(beam_addr(1, 10'h000), 32'h1);
     reg_write(15'h006, 32'h1);
     reg_check(15'h006, 32'h8, "BIST refused");
     if (bist_en) begin
@@ -328,7 +332,7 @@ module tb_reg_path;
     end
 
     // BIST run with one injected miscompare
-    reg_write(15'h003, 32'h0);
+    reg_write(beam_addr(1, 10'h000), 32'h0);
     reg_write(15'h006, 32'h1);
     reg_check(15'h006, 32'h2, "BIST busy");
     wait (bist_read && bist_pattern == 2'd2 && bist_addr == 9'd100);
