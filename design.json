@@ -103,14 +103,11 @@
       "+test=workload +seed=1",
       "+test=gates +seed=2",
       "+test=resets +seed=3",
-      "+test=shots +seed=4",
-      "+test=framing +seed=5",
-      "+test=flush +seed=6",
-      "+test=backlog +seed=7",
-      "+test=stall +seed=8",
-      "+test=calib +seed=9",
-      "+test=output +seed=10",
-      "+test=model_cases +seed=11"
+      "+test=links +seed=4",
+      "+test=order +seed=5",
+      "+test=stall +seed=6",
+      "+test=calib +seed=7",
+      "+test=model_cases +seed=8"
     ],
     "timescale": "1ns/1ps"
   },
