@@ -120,13 +120,13 @@ module ttm_out_fifo (
   assign head  = entry[read_bin[4:0]];
 
   property write_only_with_room;
-    @(posedge core_clk) out_write |-> !out_full;
+    @(posedge core_clk) disable iff (!core_rst_n) out_write |-> !out_full;
   endproperty
 
   assert property (write_only_with_room);
 
   property pop_only_with_record;
-    @(posedge rec_clk) pop |-> !empty;
+    @(posedge rec_clk) disable iff (!rec_rst_n) pop |-> !empty;
   endproperty
 
   assert property (pop_only_with_record);

@@ -153,7 +153,7 @@ module ttm_reg_bus (
   // SPI frames put at least 16 bits between requests, far longer than a
   // beam access, so a request never meets a busy bus.
   property request_when_idle;
-    @(posedge core_clk) req_valid |-> !cfg_busy && !top_read;
+    @(posedge core_clk) disable iff (!rst_n) req_valid |-> !cfg_busy && !top_read;
   endproperty
 
   assert property (request_when_idle);
@@ -161,7 +161,7 @@ module ttm_reg_bus (
   // Beam resets come from CTRL writes on this bus, so none starts while
   // the bus waits for that beam's acknowledge.
   property no_reset_during_access;
-    @(posedge core_clk) cfg_busy |-> !(|(cfg_sel & beam_in_reset));
+    @(posedge core_clk) disable iff (!rst_n) cfg_busy |-> !(|(cfg_sel & beam_in_reset));
   endproperty
 
   assert property (no_reset_during_access);

@@ -144,7 +144,7 @@ module ttm_spi_slave (
   // Eight bits of at least 90 ns lie between the request and the first
   // data bit, far more than a beam access of 12 cycles.
   property response_before_data;
-    @(posedge core_clk) rsp_valid |-> bit_count < FirstDataBit || cs_n_sync;
+    @(posedge core_clk) disable iff (!rst_n) rsp_valid |-> bit_count < FirstDataBit || cs_n_sync;
   endproperty
 
   assert property (response_before_data);
