@@ -82,7 +82,8 @@
       "+test=order +seed=5",
       "+test=stall +seed=6",
       "+test=calib +seed=7",
-      "+test=model_cases +seed=8"
+      "+test=model_cases +seed=8",
+      "+test=epochs +seed=9"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_beam0"

@@ -11,96 +11,99 @@ requirements and the plan, and each fault that they could show with a
 failing case was fixed in the plan. Rows R1 to R11 are the findings of
 that review, and rows S1 to S5 the cases of a second review. The table
 gives, for each, the failing case, its severity, the fix, the bench runs,
-models or layout runs planned to cover it, and its status.
+models or layout runs that cover it, and its status.
 
 =====  ============================================  ========  ============================================  ============================  ======
 No.    Failing case                                  Severity  Fix                                           Covering test or run          Status
-                                                                                                             (planned)
 =====  ============================================  ========  ============================================  ============================  ======
-R1     Each beam counts shots itself. A beam reset   high      Shot numbers are chip-wide. The top groups    +test=review, +test=resets,   open
-       alone at shot 1,000 restarts at 0, so its               markers across links and sends each beam its  model/merge_messages.m,
-       keys look 24 shots newer and leave late, or             group number on in_shot, missed groups are    +test=model_cases
+R1     Each beam counts shots itself. A beam reset   high      Shot numbers are chip-wide. The top groups    +test=links, +test=resets,    closed
+       alone at shot 1,000 restarts at 0, so its               markers across links and sends each beam its  model merge_messages (shot)
+       keys look 24 shots newer and leave late, or             group number on in_shot, missed groups are
        76 shots older and hold the other beams                 counted, and a beam drops hits until its
        until their records go stale. A lost marker             first marker after a reset.
        shifts a beam by one shot for good.
-R2     At full rate fe_validN never falls, so a      high      An idle beat precedes every marker. The       +test=review, +test=resets    open
-       link reset released on beat 2 assembles                 assembler re-aligns at idle beats, waits for
-       every later word from halves of two. The                one after a reset or reserved word and
+R2     At full rate fe_validN never falls, so a      high      An idle beat precedes every marker. The       +test=links (release on each  closed
+       link reset released on beat 2 assembles                 assembler re-aligns at idle beats, waits for  beat, reserved word),
+       every later word from halves of two. The                one after a reset or reserved word and        +test=resets
        output link has the same fault under                    counts the loss. out_valid is low for one
        back-pressure.                                          beat every 1,024 records and after reset.
-R3     A modular compare has no largest key. A       high      A no-bound flag that loses to every record,   +test=review,                 open
-       flush that sets bounds to 0xFFFFFFFF makes a            carried through the nodes and on              model/merge_messages.m,
-       record of shot byte 0x05 look larger, so the            rec_data[32].                                 +test=model_cases
+R3     A modular compare has no largest key. A       high      A no-bound flag that loses to every record,   +test=order (flush at shot    closed
+       flush that sets bounds to 0xFFFFFFFF makes a            carried through the nodes and on              bytes 76 and 200, masked
+       record of shot byte 0x05 look larger, so the            rec_data[32].                                 beam), model merge_messages
        node waits for good. A mask built the same
        way fails alike.
-R4     Ready is registered in the top and in the     high      A four-entry buffer per beam at the top,      +test=throughput,             open
-       beam, so a freed slot refills three or four             with rec_ready asserted while there is room   model/merge_messages.m,
-       cycles later. A two-entry buffer loses the              for every record in flight.                   +test=model_cases
+R4     Ready is registered in the top and in the     high      A four-entry buffer per beam at the top,      +test=order, model            closed
+       beam, so a freed slot refills three or four             with rec_ready asserted while there is room   merge_messages (port), unit
+       cycles later. A two-entry buffer loses the              for every record in flight.                   bench tb_top_merge
        record sent as the top switches beams, or
        gives 1/2 to 2/3 record per cycle.
-R5     In a 200-shot output stall, records in node   medium    Each compare input checks its key against     +test=review, +test=stall,    open
-       buffers keep shot byte 0x10 while new heads             the chip's shot number. A key more than 64    model/merge_messages.m
+R5     In a 200-shot output stall, records in node   medium    Each compare input checks its key against     +test=stall (200 and 300      closed
+       buffers keep shot byte 0x10 while new heads             the chip's shot number. A key more than 64    shots), model merge_messages
        carry 0xD0. The difference reads +64, so old            shots behind is stale, wins against fresh
        records leave after new ones and block their            keys and is counted.
        node.
-R6     A calibration bin or channel delay lowered    medium    Calibration and delays are written only       +test=review, +test=gates     open
+R6     A calibration bin or channel delay lowered    medium    Calibration and delays are written only       +test=calib                   closed
        over SPI in traffic gives a later word a key            while the beam is disabled and drained,
        below a record already released.                        otherwise refused with STATUS[2]. Gates and
                                                                watermarks may change at any time.
-R7     A prefetch read reaches a two-entry buffer    medium    Three prefetch entries. A channel with a      +test=throughput,             open
-       two cycles after issue, so a backlogged                 read in flight shows its last released key    model/node_loop.m,
-       channel gives 2/3 record per cycle, and in              as a bound.                                   +test=model_cases
+R7     A prefetch read reaches a two-entry buffer    medium    Three prefetch entries. A channel with a      +test=order (backlog), model  closed
+       two cycles after issue, so a backlogged                 read in flight shows its last released key    node_loop, unit bench
+       channel gives 2/3 record per cycle, and in              as a bound.                                   tb_beam_tree
        the gaps it shows the beam bound while a
        smaller word is in flight.
-R8     The input pad passes a rising edge 0.55 ns    high      Each lane holds back its rising edge after    lane margin report on the     open
+R8     The input pad passes a rising edge 0.55 ns    high      Each lane holds back its rising edge after    check-pin-margins on the      open
        sooner than a falling one at slow, so two               the pad by a gate and matched delay, the      routed top, both corners
        lanes switching opposite ways differ by                 capture registers of a link are balanced to
        about 1.1 ns with capture skew, against 0.6             about 0.1 ns, and the report gives each edge
        ns.                                                     per lane and corner.
-R9     At slow, rising data at 10 pF lands 1.1 to    high      out_fclk is delayed before its pad by cells   output pin margin report on   open
-       1.2 ns after out_fclk, outside the plus or              matching a register's clock-to-output, and    the routed top, both corners
+R9     At slow, rising data at 10 pF lands 1.1 to    high      out_fclk is delayed before its pad by cells   check-pin-margins, sign-off   open
+       1.2 ns after out_fclk, outside the plus or              matching a register's clock-to-output, and    output budgets
        minus 1.0 ns window.                                    each output register sits at its pad on a
                                                                balanced rec_clk branch.
-R10    A 3.3 mm die has 36 east sites, 18 in the     medium    The output group is centred on the east       CI pin-side check, top        open
-       northern half, against 19 output signals                edge, with one IOVDD and IOVSS pair per four  floorplan
+R10    A 3.3 mm die has 36 east sites, 18 in the     medium    The output group is centred on the east       top floorplan pad ring        closed
+       northern half, against 19 output signals                edge, with one IOVDD and IOVSS pair per four  (flow/ttm_top/floorplan.tcl)
        with supplies, and a supply pair beside each            outputs.
        output would need 57.
-R11    A core sized for 56% on the first netlist     low       The core is set as an area derived for 56%    CI floorplan check on placed  open
-       lands at 61 to 62% after the scan swap, the             after scan, trees and repair, and derived     utilization
+R11    A core sized for 56% on the first netlist     low       The core is set as an area derived for 56%    CI floorplan check,           closed
+       lands at 61 to 62% after the scan swap, the             after scan, trees and repair, and derived     check-utilization
        trees and repair.                                       again when GATES or the cell count moves.
-S1     A record held in a full FIFO through a stall  high      Epochs of 64 shots. FIFO write-pointer        +test=second_review,          open
-       from shot 1,000 to 1,300 keeps shot byte 232            snapshots tag words with their age in         +test=stall
+S1     A record held in a full FIFO through a stall  high      Epochs of 64 shots. FIFO write-pointer        +test=stall (records held     closed
+       from shot 1,000 to 1,300 keeps shot byte 232            snapshots tag words with their age in         256 shots and more)
        while in_shot[7:0] is 20. It reads as 44                epochs, and a record of tag 2 is discarded
        behind and leaves as shot 1,256, out of                 (CNT_DISCARD). The top discards records 120
        order. Two stale keys 70 and 250 shots                  or more behind (TOP_DISCARD) and holds
        behind also differ by more than the compare             bounds at 120, and a beam bound through two
        resolves.                                               epoch changes is held at 64 behind.
-S2     A link reset that covers its marker leaves    high      The top sends a resynchronisation word after  +test=second_review,          open
-       the beam in the previous shot with the old              a link reset, a framing loss or a missed      +test=resets
+S2     A link reset that covers its marker leaves    high      The top sends a resynchronisation word after  +test=links (lost marker)     closed
+       the beam in the previous shot with the old              a link reset, a framing loss or a missed
        marker time, so later hits leave with the               group. The beam drops and counts hits
        wrong shot and a TOF one fire period too                (CNT_NO_MARKER) until its next marker, with
        long, and its stale bound holds the other               its bound at {in_shot[7:0], 0, 0}.
        beams back until their FIFOs fill.
-S3     Words are ordered by raw code, not            high      The bound is the last TOF less the largest    +test=second_review           open
-       calibrated time. With different tables, a               channel delay rounded up, less one Tc (128
+S3     Words are ordered by raw code, not            high      The bound is the last TOF less the largest    +test=calib (non-monotonic    closed
+       calibrated time. With different tables, a               channel delay rounded up, less one Tc (128    recalibration), +test=order
        later word of another channel can land up to            units), clamped at zero, with in_gate 0. A
        one Tc before the word that set the bound,              record wins a tie against a bound.
        after a record of another beam that lies
        between them has left.
-S4     The output-path soft reset, asserted          medium    The assertion is synchronized to rec_clk.     +test=second_review,          open
-       asynchronously in a record's last beat,                 out_valid goes low on an edge first, then     +test=resets
-       clears the lanes and out_valid at slightly              the serializer and the FIFO read side clear.
+S4     The output-path soft reset, asserted          medium    The assertion is synchronized to rec_clk.     unit bench tb_out_path        closed
+       asynchronously in a record's last beat,                 out_valid goes low on an edge first, then     (output reset at every
+       clears the lanes and out_valid at slightly              the serializer and the FIFO read side clear.  beat), +test=resets
        different times, so the recorder can take a             The write side refuses writes, and request
        beat with out_valid high and some lanes                 and release are handshaken between core_clk
        already cleared.                                        and rec_clk.
-S5     Nothing stops words entering a beam whose     medium    A disabled beam drops and counts new words    +test=second_review,          open
-       enable bit is clear, so it never drains and             at its input (CNT_DISABLED). Queued records   model/merge_messages.m
-       every calibration write is refused, or its              merge normally, empty channels show no-bound
+S5     Nothing stops words entering a beam whose     medium    A disabled beam drops and counts new words    +test=calib (disabled beam    closed
+       enable bit is clear, so it never drains and             at its input (CNT_DISABLED). Queued records   drains, then takes
+       every calibration write is refused, or its              merge normally, empty channels show no-bound  calibration)
        new records merge without a bound, out of               once the pipeline is empty, STATUS.drained
        order.                                                  then rises, and re-enabling waits for a
                                                                marker.
 =====  ============================================  ========  ============================================  ============================  ======
 
 The bench runs also include +test=workload, which measures the output
-and input rates of the Pokhara-TTM specification, section 11.1. The
-status of a row becomes closed when its covering runs pass.
+and input rates of the Pokhara-TTM specification, section 11.1. A row is
+closed when its covering runs pass. The bench runs passed in sign-off's
+bench check at commit 755bb8d (run top_bench5), and the models in
+make model after the port register was added. R8 and R9 stay open until
+the pin margin report passes on the routed top at both corners; its
+last figures are in the README.

@@ -874,6 +874,10 @@ module ttm_tb;
   // Run
   // ------------------------------------------------------------
   initial begin
+    // The reset pin starts high and falls 1 ns later, so that from any
+    // start state the chip's asynchronous reset sees an edge.
+    rst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -912,13 +916,15 @@ module ttm_tb;
       "stall":       test_stall();
       "calib":       test_calib();
       "model_cases": test_model_cases();
+      "epochs":      test_epochs();
       default:    report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();
   end
 
   initial begin
-    #1;
+    // after the run block has read its options at 1 ns
+    #2;
     #(watchdog_us * 1000.0);
     report_error($sformatf("watchdog: test %s still running after %0.0f us", test_name, watchdog_us));
     $display("BENCH FAIL watchdog");

@@ -1049,3 +1049,135 @@
     if (counters.beam[0].discard < forbidden.size())
       report_error($sformatf("M6: CNT_DISCARD is %0d for %0d discarded words", counters.beam[0].discard, forbidden.size()));
   endtask
+
+  // ------------------------------------------------------------
+  // epochs: equal keys, watermark on channel 2, first reads after a
+  // beam reset, old released keys, a beam bound aging through two epochs
+  // ------------------------------------------------------------
+  task automatic advance_to_group(logic [31:0] group);
+    fire_spacing_ns = 300.0;
+    laser_on = 1;
+    while (model.group != group)
+      #(50.0);
+    laser_on = 0;
+  endtask
+
+  // A hit on link n, coarse counts after the last word sent
+  task automatic script_hit(int n, int channel, int after);
+    script_word(n, KIND_HIT, channel, frontend[n].last_word_time + after, int'(frontend[n].fine_codes[0]));
+  endtask
+
+  task automatic expect_all_left(string name);
+    if (model.expected_left() != 0)
+      report_error($sformatf("%s: %0d hits did not leave", name, model.expected_left()));
+  endtask
+
+  task automatic test_epochs();
+    ttm_random      rng;
+    chip_counters_t counters;
+    logic [31:0]    data;
+    logic [31:0]    discard_before;
+
+    rng = new(seed * 7 + 12);
+    start_chip(20);
+    shape_frontends(rng, 1);
+    set_channel_delay(0, 2, 3 * 65536);
+    set_channel_delay(2, 0, 5 * 65536);
+    for (int b = 0; b < 4; b++) begin
+      load_cal_bins(b, rng);
+      beam_enable(b, 1);
+    end
+
+    // A record whose key equals the bound of the other root input: a hit
+    // clamped to TOF 0 right after the marker, out of gate, with the bound
+    // at {shot, 0, 0}. The record wins the tie and leaves with no later word.
+    fire_now();
+    script_hit(0, 2, 1);
+    #(3000.0);
+    expect_all_left("record equal to the bound");
+
+    // in-gate hits on channel 2 above a low watermark, written up to a full FIFO
+    set_watermark(0, 8);
+    set_gate(0, 2, 0, 0, TOF_MAX);
+    set_gate_enable(0, 2, 8'h01);
+    frontend[0].channel_weight = '{0, 0, 1, 0};
+    rec_clock_on = 0;
+    #(1000.0);
+    frontend[0].hit_budget = 80;
+    frontend[0].active = 1;
+    while (frontend[0].hit_budget != 0)
+      #(200.0);
+    #(1000.0);
+    frontend[0].active = 0;
+    rec_clock_on = 1;
+    fire_now();
+    drain();
+    expect_all_left("in-gate hits above the watermark");
+    beam_read(0, BEAM_CNT_WM_DROP + 2, data);
+    if (data != 0)
+      report_error($sformatf("beam 0 CNT_WM_DROP[2] is %0d for in-gate hits", data));
+    set_gate_enable(0, 2, 8'h00);
+    set_watermark(0, WATERMARK_RESET);
+    frontend[0].channel_weight = '{1, 1, 1, 1};
+
+    // Beams 0 and 1 reset at shot byte 130, so that a released key of 0 would
+    // read as ahead. The first word of a channel is read while the other
+    // channel of its pair holds a larger key: the held record must wait.
+    advance_to_group(130);
+    ctrl_write(ctrl_value | 32'h30, EFFECT_BEAM_HOLD, 4'b0011);
+    ctrl_write(ctrl_value & ~32'h30, EFFECT_BEAM_FREE, 4'b0011);
+    set_channel_delay(0, 3, 5 * 65536);
+    set_channel_delay(1, 2, 5 * 65536);
+    beam_enable(0, 1);
+    beam_enable(1, 1);
+    fire_now();
+    script_hit(0, 2, 20);
+    script_hit(0, 3, 1);
+    script_hit(1, 3, 20);
+    script_hit(1, 2, 1);
+    #(1500.0);
+    fire_now();
+    drain();
+    expect_all_left("first records after a beam reset");
+
+    // Channel 0 of beam 2 releases its last record at shot 191; link 0 is
+    // then switched off just before an epoch change, so beam 0 keeps its
+    // bound from shot 191 and it must age to 64 shots behind.
+    advance_to_group(190);
+    script_hit(2, 0, 20);
+    fire_now();
+    top_read(TOP_DISCARD, discard_before);
+    set_link_enable(4'b1110);
+
+    // Only beam 3 sends records meanwhile. The aged bound releases a record
+    // in the shot in which it turns stale, and records of two beams then
+    // meet the stale flags of the top merge in different cycles.
+    frontend[3].hit_percent = 5;
+    frontend[3].active = 1;
+    advance_to_group(model.group + 200);
+    traffic(0);
+    #(2000.0);
+    top_read(TOP_DISCARD, data);
+    $display("epochs: beam 0 silent from shot 191 to %0d, TOP_DISCARD %0d", model.group,
+             counter_delta(data, discard_before));
+    if (data != discard_before)
+      report_error($sformatf("records were discarded at the top behind a silent beam (%0d)",
+                             counter_delta(data, discard_before)));
+    set_link_enable(4'hF);
+    fire_now();
+    drain();
+
+    // Channel 0 of beam 2 is read again 200 shots after its last release,
+    // while channel 1 holds a larger key
+    fire_now();
+    script_hit(2, 1, 20);
+    script_hit(2, 0, 1);
+    #(1500.0);
+    fire_now();
+    drain();
+    if (model.hit_done.num() == 0)
+      report_error("epochs: no record left");
+
+    read_counters(counters, 0);
+    void'(check_accounting(counters, zero_counters()));
+  endtask
