@@ -168,7 +168,7 @@ equiv-beam: $(BEAM)/place.odb
 # ----------------------------------------------------------------
 # The README's test command. Each sign-off run has its own folder.
 SIGNOFF_CI := build/signoff
-CI_CHECKS  := lock,design,bench
+CI_CHECKS  := lock,design,bench,mutants
 
 .PHONY: ci ci-function ci-early
 
@@ -185,6 +185,20 @@ $(BEAM)/place.def: $(BEAM)/place.odb ;
 ci-early: $(BEAM)/place.def $(TOP)/synth.v
 	$(SIGNOFF) run signoff/ttm_beam.toml --early $(BEAM)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_early
 	$(SIGNOFF) run signoff/ttm_top.toml --early $(TOP)/synth.v -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_early
+
+# ----------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------
+# Every level from its sources to GDS, one whole sign-off run at a
+# time, then the project's own checks. The levels run in order, since
+# the top reads the beam's views and its sign-off reads the beam's run.
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-beam abstract-beam
+	$(SIGNOFF) run signoff/ttm_beam.toml -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam
+	$(MAKE) gds-top
+	$(SIGNOFF) run signoff/ttm_top.toml -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top
+	$(MAKE) -k checks
 
 # ----------------------------------------------------------------
 # Pictures

@@ -1,0 +1,45 @@
+.. ----------------------------------------------------------------
+.. README.rst  Run table of both levels
+.. ----------------------------------------------------------------
+
+==========
+Run table
+==========
+
+Each row is a layout or sign-off run that decided something. Slack is at
+the slow corner with 5% derates and the specification's uncertainty,
+hold at the worse of slow and fast. Flow figures are the layout tool's
+own (estimated wires before routing, extracted after); sign-off figures
+are from the signoff command. Records of single runs are in
+runs/ttm_beam/ and runs/ttm_top/, and runs/signoff.csv holds the
+recorded figures of the last whole beam run.
+
+=========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
+Run                        Commit    Stage        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2, cells)
+=========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
+beam, GATES=4, growth 17%  b809cd3   route        +1.00       0         +0.048     0         0 router    core 1,854,420
+beam, GATES=4, growth 8%   b809cd3   place        +0.66       0         --         0         --          352,850 placed
+beam, GATES=2, sign-off    39ad682   sign-off     +1.02       0         -0.001     0         0 (deck)    320,680, core 965,350
+beam, hold margin 0.15     4980c30   sign-off     +1.07       0         +0.074     0         --          --
+beam, sign-off             407c3da   sign-off     +1.075      0         +0.038     0         0 (deck)    322,032, core 965,348
+top, first placement       b89d875   place        -3.12       -51.2     +0.228     0         --          524,254 placed
+top, registered ports      6c03090   place        -1.30       --        --         0         --          --
+top, routed (flow)         407c3da   route        -0.153      -0.294    +0.041     0         0 router    34,650 cells
+top, flat timing           407c3da   route        -0.431      -1.046    +0.041     0         --          --
+=========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
+
+The beam's first sign-off run (39ad682) failed only on a hold miss of
+1 ps into a FIFO SRAM data pin at the fast corner, on rst_n timed as an
+asynchronous input, and on the bench, which could not build without the
+pad cells' views. The hold margin went from 0.10 to 0.15 ns and the reset
+became a synchronous input of the partition (4980c30); the next run
+passed slack, crossings and structure. The last whole run (407c3da)
+passed every check but mutants (25 of 30 caught against 26).
+
+The top's first placement missed core_clk by 3.1 ns on the register read
+mux, the beam record ports, the beams' register answers and the link
+words into the shot unit, each crossing the die without a register. With
+a register stage on each (6c03090) those paths gained 1.6 to 1.9 ns. The
+routed top still misses by 0.15 ns in the flow and 0.43 ns in the flat
+timing check, which reads each partition through its routed netlist and
+parasitics. The whole sign-off run of the top has not been made.
