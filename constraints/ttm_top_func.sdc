@@ -95,7 +95,12 @@ set reference(rec_clk)  [at_mean_arrival rec_clk]
 # is balanced with the rest of the link's tree. At that pin the active
 # edge is the rising edge of the inverted clock.
 foreach link $links {
-  set capture [get_pins "g_link\\\[$link\\\].u_link_rx.valid_q*/CLK"]
+  set capture {}
+  foreach pin [all_registers -clock fe_clk$link -clock_pins] {
+    if {[string match *u_link_rx.valid_q* [get_full_name $pin]]} {
+      set capture $pin
+    }
+  }
   set reference(fe_clk$link) [list -clock fe_clk$link -reference_pin $capture]
 }
 

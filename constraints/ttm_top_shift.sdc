@@ -75,14 +75,17 @@ set_output_delay -clock core_clk -min  0.0 [get_ports spi_miso]
 # chains, one per link, then rec_clk.
 set chain_clocks {core_clk core_clk core_clk core_clk core_clk core_clk fe_clk0 fe_clk1 fe_clk2 fe_clk3 rec_clk}
 
-# A link chain starts with its falling-edge capture registers, so its
-# scan input is launched from the falling edge as well.
+# A link chain holds only registers on the inverted link clock, so its
+# scan input is launched, and its scan output strobed, from the falling
+# edge. Strobed against the rising edge, the output would have half a
+# period, less the 10 ns outside, for the link's tree, the wire from the
+# west or south strip to the north pad and the pad into 10 pF.
 foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10} {
   set edge [expr {[string match fe_clk* $clock] ? "-clock_fall" : ""}]
   set_input_delay  -clock $clock {*}$edge -max 20.0 [get_ports scan_in[$chain]]
   set_input_delay  -clock $clock {*}$edge -min 10.0 [get_ports scan_in[$chain]]
-  set_output_delay -clock $clock -max 10.0 [get_ports scan_out[$chain]]
-  set_output_delay -clock $clock -min  0.0 [get_ports scan_out[$chain]]
+  set_output_delay -clock $clock {*}$edge -max 10.0 [get_ports scan_out[$chain]]
+  set_output_delay -clock $clock {*}$edge -min  0.0 [get_ports scan_out[$chain]]
 }
 
 # ----------------------------------------------------------------

@@ -33,7 +33,7 @@ proc pad_of {port} {
 # views, is taken into the balance. Each link clock gets its own small
 # tree behind the clock wrapper's inverter, and rec_clk one over the
 # output registers at their pads.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $core_max_skew -max_slew $clock_max_slew
+clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -max_slew $clock_max_slew
 
 set_propagated_clock [all_clocks]
 

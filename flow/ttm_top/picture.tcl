@@ -8,6 +8,7 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_lef $platform/lef/sg13g2_tech.lef
 read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $platform/lef/sg13g2_io.lef
+read_lef $platform/lef/bondpad_70x70.lef
 read_lef $::env(BEAM_LEF)
 read_def $::env(PICTURE_DEF)
 

@@ -43,11 +43,20 @@ proc slack_table {stage corner file} {
   close $channel
 }
 
+# The clock tables read the tree without the derates of the constraints
+proc set_derates {early late} {
+  foreach kind {cell_delay net_delay} {
+    set_timing_derate -early $early -$kind
+    set_timing_derate -late $late -$kind
+  }
+}
+
 # Insertion and skew of each clock from its pad, partitions' own
-# insertion included; the early and late arrivals carry the derates.
+# insertion included
 proc clock_table {stage corner file} {
   set channel [open $file w]
-  puts $channel [format "%-6s %-5s %-9s %9s %9s %9s" stage corner clock early_ns late_ns skew_ns]
+  puts $channel [format "%-6s %-5s %-9s %9s %9s %9s" stage corner clock first_ns last_ns skew_ns]
+  set_derates 1.0 1.0
   foreach clock [lrange $::report_clocks 0 end-1] {
     with_output_to_variable text {
       report_clock_latency -clock $clock -include_internal_latency -digits 3
@@ -62,14 +71,16 @@ proc clock_table {stage corner file} {
       puts $channel [format "%-6s %-5s %-9s %9s %9s %9s" $stage $corner $clock - - -]
     }
   }
+  set_derates 0.95 1.05
   close $channel
 }
 
 # Spread of the capture registers of each link: the arrival of the
-# falling link clock edge at their clock pins, early and late
+# falling link clock edge at their clock pins
 proc capture_table {stage corner file} {
   set channel [open $file w]
   puts $channel [format "%-6s %-5s %-8s %9s %9s %9s" stage corner link first_ns last_ns spread_ns]
+  set_derates 1.0 1.0
   foreach link {0 1 2 3} {
     set times {}
     foreach pin [get_pins -quiet "g_link\\\[$link\\\].u_link_rx.*_q*/CLK"] {
@@ -87,5 +98,6 @@ proc capture_table {stage corner file} {
         [expr {$last - $first}]]
     }
   }
+  set_derates 0.95 1.05
   close $channel
 }

@@ -102,12 +102,15 @@ set top_layer      TopMetal1
 # ----------------------------------------------------------------
 # Clock trees and repair
 # ----------------------------------------------------------------
-set clock_max_slew 0.20
-set core_max_skew  0.30
-set link_max_skew  0.10
-set rec_max_skew   0.10
-# Cells of the output ways, chosen to centre the output window
+# One skew bound serves every tree: the core tree's, which leaves room
+# for the partitions' own spread within the 0.8 ns of the chip. The small
+# trees come out near 0.1 ns under it.
+set clock_max_slew  0.20
+set clock_max_skew  0.30
+set setup_margin    0.05
+set hold_margin     0.05
+
+# Cells of the output ways, chosen to centre the output window after
+# routing, as the run record of the output window gives
 set output_register sg13g2_sdfrbpq_2
-set pad_driver      sg13g2_buf_4
-set setup_margin   0.05
-set hold_margin    0.05
+set pad_driver      sg13g2_buf_8

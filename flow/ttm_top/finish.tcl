@@ -1,0 +1,78 @@
+# ----------------------------------------------------------------
+# finish.tcl  Chip extraction and final reports, one corner
+# ----------------------------------------------------------------
+
+source flow/ttm_top/settings.tcl
+
+# One corner a session, as sign-off times it
+set corner $::env(CORNER)
+read_timing $corner
+read_db $build/route.odb
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+# The final DEF is written ahead of extraction, which drops the
+# router's patches
+if {$corner eq "slow"} {
+  write_def $build/final.def
+  write_verilog $build/final.v
+}
+
+# Counts of the routed layout
+if {$corner eq "slow"} {
+  drt::check_drc -output_file $build/reports/finish_drc.rpt
+  set routing [llength [regexp -all -inline {violation type:} [read [open $build/reports/finish_drc.rpt]]]]
+  set antennas [check_antennas -report_file $build/reports/finish_antennas.txt]
+  set cells 0
+  set fill 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set type [[$inst getMaster] getType]
+    if {$type eq "CORE_SPACER"} {
+      incr fill
+    } elseif {[string match CORE* $type]} {
+      incr cells
+    }
+  }
+  set channel [open $build/reports/finish_counts.txt w]
+  puts $channel "routing violations  $routing"
+  puts $channel "antenna violations  $antennas"
+  puts $channel "standard cells      $cells"
+  puts $channel "filler cells        $fill"
+  close $channel
+  puts [read [open $build/reports/finish_counts.txt]]
+  report_design_area
+}
+
+# The bond pads leave the nets of this session: their metal stack
+# would load every port with 1.6 pF, which sign-off, extracting the
+# routed wires alone, does not see. A port's net then has no wire, only
+# its pin on the pad's outer pin, which the extraction counts as a fault
+# and lets pass; the routing faults are counted above.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+    foreach iterm [$inst getITerms] {
+      $iterm disconnect
+    }
+  }
+}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/route_$corner.spef
+read_spef $build/route_$corner.spef
+
+# ----------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------
+source flow/ttm_top/reports.tcl
+slack_table   route $corner $build/reports/finish_${corner}_slack.txt
+clock_table   route $corner $build/reports/finish_${corner}_clocks.txt
+capture_table route $corner $build/reports/finish_${corner}_capture.txt
+report_checks -path_delay max -group_path_count 3 -digits 3 -fields {slew cap fanout} \
+  > $build/reports/finish_${corner}_setup.txt
+report_checks -path_delay min -group_path_count 3 -digits 3 > $build/reports/finish_${corner}_hold.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+  > $build/reports/finish_${corner}_limits.txt
+foreach table {slack clocks capture} {
+  puts [read [open $build/reports/finish_${corner}_$table.txt]]
+}
