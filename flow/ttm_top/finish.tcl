@@ -14,14 +14,11 @@ set_propagated_clock [all_clocks]
 file mkdir $build/reports
 
 # The final DEF is written ahead of extraction, which drops the
-# router's patches
+# router's patches, and the routed layout is counted
 if {$corner eq "slow"} {
   write_def $build/final.def
   write_verilog $build/final.v
-}
 
-# Counts of the routed layout
-if {$corner eq "slow"} {
   drt::check_drc -output_file $build/reports/finish_drc.rpt
   set routing [llength [regexp -all -inline {violation type:} [read [open $build/reports/finish_drc.rpt]]]]
   set antennas [check_antennas -report_file $build/reports/finish_antennas.txt]
@@ -57,7 +54,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
   }
 }
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+source tools/layout_hooks.tcl
+extract_for_timing $platform/rcx_patterns.rules
 write_spef $build/route_$corner.spef
 read_spef $build/route_$corner.spef
 

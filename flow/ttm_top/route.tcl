@@ -83,8 +83,8 @@ check_placement
 # A partition's scan output leaves the block's centre for a pad on the
 # north edge, 1.9 mm away, and in func mode its budget is only what the
 # partition's own 1.7 ns and the pad's 4.5 ns leave. These nets and their
-# repeaters keep to the upper layers, and long late nets may take wider
-# spacing.
+# repeaters keep to the upper layers.
+source tools/layout_hooks.tcl
 set scan_outputs {}
 foreach beam [$block getInsts] {
   if {[[$beam getMaster] getName] ne "ttm_beam"} {
@@ -102,8 +102,7 @@ foreach beam [$block getInsts] {
     set net $next
   }
 }
-set_net_routing -layers Metal4-TopMetal1 [get_nets $scan_outputs]
-set_opt_config -wide_late_nets 1
+route_on_upper_layers $scan_outputs Metal4-TopMetal1
 puts "route: [llength $scan_outputs] nets of the partitions' scan outputs on Metal4 to TopMetal1"
 
 # Metal2 is kept light, since crowding it slows detailed routing most.

@@ -73,7 +73,7 @@ $(TOP)/placed.odb: $(TOP)/placed.md5
 
 # Clock trees and repair at the slow corner, then hold repair at the
 # fast corner, each corner in a session of its own
-TOP_STAGE_TCL := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/reports.tcl $(TOP_SDC)
+TOP_STAGE_TCL := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/reports.tcl tools/layout_hooks.tcl $(TOP_SDC)
 $(TOP)/cts.md5: $(TOP)/placed.odb $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL) $(TOP_BEAM_LIB) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.md5

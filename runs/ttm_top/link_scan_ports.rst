@@ -11,7 +11,7 @@ inverted by the receiver's clock wrapper. The functional constraints
 referred their scan ports to at_mean_arrival of the link clock. That
 procedure looks for rising-edge registers of the clock, finds none on a
 link clock, and after the tree stops the sign-off timing session with an
-error; laypnr's copy returns the ideal clock instead.
+error. The layout tool's copy returns the ideal clock instead.
 
 The first change timed the ports from the falling edge at the pin
 (-clock_fall), which left the launching register's 1.7 ns of tree
