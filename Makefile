@@ -28,6 +28,7 @@ endef
 # ----------------------------------------------------------------
 BEAM      := build/ttm_beam
 BEAM_FLOW := flow/ttm_beam
+export BEAM_BUILD = $(BEAM)
 BEAM_SDC  := constraints/ttm_beam_func.sdc constraints/ttm_beam_shift.sdc
 BEAM_SOURCES := $(sort $(wildcard rtl/beam/*.sv rtl/merge/*.sv))
 BEAM_RTL  := $(filter %_pkg.sv,$(BEAM_SOURCES)) $(filter-out %_pkg.sv,$(BEAM_SOURCES))

@@ -22,12 +22,12 @@ checks: check-flat-timing check-clock-tree check-pin-margins check-utilization c
 # table then says so. A parasitics file name may hold the word CORNER,
 # which each session replaces with its corner.
 TOP_STAGE         ?= final
-TOP_FINAL_DEF     ?= build/ttm_top/final.def
-TOP_FINAL_NETLIST ?= build/ttm_top/final.v
-TOP_FINAL_SPEF    ?= build/ttm_top/route_CORNER.spef
-TOP_FINAL_GDS     ?= build/ttm_top/ttm_top.gds
-TOP_PLACED_DB     ?= build/ttm_top/placed.odb
-TOP_PLACED_DEF    ?= build/ttm_top/placed.def
+TOP_FINAL_DEF     ?= $(TOP)/final.def
+TOP_FINAL_NETLIST ?= $(TOP)/final.v
+TOP_FINAL_SPEF    ?= $(TOP)/route_CORNER.spef
+TOP_FINAL_GDS     ?= $(TOP)/ttm_top.gds
+TOP_PLACED_DB     ?= $(TOP)/placed.odb
+TOP_PLACED_DEF    ?= $(TOP)/placed.def
 
 ifeq ($(TOP_STAGE),placed)
 CHECK_TOP_LAYOUT  := $(TOP_PLACED_DB)

@@ -5,10 +5,14 @@
 include = "signoff/ttm_beam.limits.toml"
 design  = "designs/ttm_beam.json"
 
+# The partition's build folder; -D build=... reads a layout built elsewhere
+[vars]
+build = "build/ttm_beam"
+
 [files]
-synth = "build/ttm_beam/synth.v"
-def   = "build/ttm_beam/final.def"
-gds   = "build/ttm_beam/ttm_beam.gds"
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/ttm_beam.gds"
 
 # ------------------------------------------------------------------
 # Modes

@@ -3,7 +3,12 @@
 # ----------------------------------------------------------------
 
 set design   ttm_beam
-set build    build/ttm_beam
+# Build folder, which make passes; a run of its own can use another
+if {[info exists ::env(BEAM_BUILD)]} {
+  set build $::env(BEAM_BUILD)
+} else {
+  set build build/ttm_beam
+}
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set func_sdc constraints/ttm_beam_func.sdc

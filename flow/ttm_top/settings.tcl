@@ -3,7 +3,12 @@
 # ----------------------------------------------------------------
 
 set design   ttm_top
-set build    build/ttm_top
+# Build folder, which make passes; a run of its own can use another
+if {[info exists ::env(TOP_BUILD)]} {
+  set build $::env(TOP_BUILD)
+} else {
+  set build build/ttm_top
+}
 set kit      $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set func_sdc constraints/ttm_top_func.sdc

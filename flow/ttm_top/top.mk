@@ -4,6 +4,7 @@
 
 TOP      := build/ttm_top
 TOP_FLOW := flow/ttm_top
+export TOP_BUILD = $(TOP)
 TOP_SDC  := constraints/ttm_top_func.sdc
 TOP_RTL  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/merge/*.sv)) \
 	$(sort $(wildcard rtl/top/*.sv))
