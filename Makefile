@@ -169,7 +169,7 @@ equiv-beam: $(BEAM)/place.odb
 # ----------------------------------------------------------------
 # The README's test command. Each sign-off run has its own folder.
 SIGNOFF_CI := build/signoff
-CI_CHECKS  := lock,design,bench,mutants
+CI_CHECKS  := lock,design,bench,coverage,mutants
 
 .PHONY: ci ci-function ci-early
 

@@ -72,8 +72,12 @@ set_input_delay  {*}$outside -min 0.0     [get_ports beam_id*]
 # Test
 set_input_delay  {*}$outside -max $budget [get_ports {test_mode scan_en scan_in}]
 set_input_delay  {*}$outside -min 0.0     [get_ports {test_mode scan_en scan_in}]
-set_output_delay {*}$outside -max $budget [get_ports scan_out]
-set_output_delay {*}$outside -min 0.0     [get_ports scan_out]
+# In func mode the chip times scan_out through its output pad to the
+# board (4.5 ns at 10 pF, slow) after up to 1.9 mm of channel, so the
+# partition keeps only 1.0 ns from its clock for this port.
+set scan_out_budget 7.2
+set_output_delay {*}$outside -max $scan_out_budget [get_ports scan_out]
+set_output_delay {*}$outside -min 0.0              [get_ports scan_out]
 
 # ----------------------------------------------------------------
 # Reset
