@@ -204,9 +204,11 @@ signoff:
 # ----------------------------------------------------------------
 # Pictures
 # ----------------------------------------------------------------
-picture-beam: $(BEAM)/place.odb
-	mkdir -p $(BEAM)/reports
-	PICTURE_DEF=$(BEAM)/place.def PICTURE_PNG=$(BEAM)/reports/place.png \
+picture-beam: doc/images/ttm_beam.png
+
+doc/images/ttm_beam.png: $(BEAM)/final.def scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$(BEAM)/final.def PICTURE_PNG=$@ \
 		$(call picture,scripts/layout_picture.tcl) > $(BEAM)/picture.log 2>&1
 
 

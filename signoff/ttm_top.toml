@@ -5,6 +5,9 @@
 include = "signoff/ttm_top.limits.toml"
 design  = "design.json"
 
+# A 3.6 x 4.0 mm die with fill: every tool gets three times its time
+patience = 3
+
 # Build folders of the chip and of the partition views it was built on;
 # -D build=... -D beam=... read a layout built elsewhere
 [vars]
@@ -45,33 +48,18 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 # ------------------------------------------------------------------
 # Pad cells
 # ------------------------------------------------------------------
-# The kit's I/O cells, and the flow platform's bond pad, which the pad
-# ring places over every pad cell
-[[macro]]
-name = "sg13g2_IOPadIn"
-
-[[macro]]
-name = "sg13g2_IOPadOut16mA"
-
-[[macro]]
-name = "sg13g2_IOPadVdd"
-
-[[macro]]
-name = "sg13g2_IOPadVss"
-
-[[macro]]
-name = "sg13g2_IOPadIOVdd"
-
-[[macro]]
-name = "sg13g2_IOPadIOVss"
-
-[[macro]]
-name = "sg13g2_Corner"
-
+# The flow platform's bond pad, which the pad ring places over every pad
+# cell, and the ring's corner cell. Neither stands in the RTL; the
+# corner's LEF brings those of the other I/O cells.
 [[macro]]
 name = "bondpad_70x70"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
 
 # ------------------------------------------------------------------
 # Pad corners: the I/O cells' Liberty beside the core cells'
