@@ -574,6 +574,12 @@ outline adds 10 um on every side for the edge pins, about 1,480 x 1,190
 um. The floorplan script derives the core again whenever GATES or the
 cell count moves.
 
+In the layout, logic keeps 40 um from every SRAM. The rows still run
+into that halo and stop 2 um from each macro, and they hold only decap
+and filler cells there. Decaps in place of wide fillers raise the
+partition's Activ density from 31.8% to 40.3%, which the chip's 35%
+density rule needs, since the partitions cover half of the die.
+
 7.2 Chip
 --------
 

@@ -116,14 +116,15 @@ foreach name [full_names [get_cells -filter "ref_name == $cal_sram" *]] {
   place_macro -macro_name $name -location [list $cal_x $cal_y] -orientation R0 -exact
 }
 
-set halo [expr {round($macro_halo * $dbu)}]
+# Rows run into the halos and stop short of the SRAMs themselves. The
+# halos and their blockages are set in placement, after the grid, which
+# refuses rows inside a macro's halo.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    $inst setHalo $halo $halo $halo $halo 0
     $inst setPlacementStatus FIRM
   }
 }
-cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+cut_rows -halo_width_x $row_clearance -halo_width_y $row_clearance
 
 # ----------------------------------------------------------------
 # Pins

@@ -11,6 +11,25 @@ set_routing_layers -signal $signal_layers
 file mkdir $build/reports
 
 # ----------------------------------------------------------------
+# Keep-outs
+# ----------------------------------------------------------------
+# A halo and a hard blockage around every SRAM keep logic out of the rows
+# there through placement and repair. The routing stage removes the
+# blockages, so that decaps fill those rows for the Activ density.
+set block [ord::get_db_block]
+set halo  [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+set core  [$block getCoreArea]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setHalo $halo $halo $halo $halo 0
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+      [expr {max([$core xMin], [$box xMin] - $halo)}] [expr {max([$core yMin], [$box yMin] - $halo)}] \
+      [expr {min([$core xMax], [$box xMax] + $halo)}] [expr {min([$core yMax], [$box yMax] + $halo)}]
+  }
+}
+
+# ----------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------
 global_placement -timing_driven -density $place_density

@@ -32,8 +32,17 @@ global_route -end_incremental
 # ----------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------
-# Fillers without decaps, placed before detailed routing
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# The SRAM blockages come off here, so that the rows in the halos take
+# fill too.
+foreach blockage [[ord::get_db_block] getBlockages] {
+  odb::dbBlockage_destroy $blockage
+}
+
+# Decaps take every gap of four sites or more, and the narrow fillers
+# what is left, in one pass that fills from the widest cell down. They
+# go in before detailed routing, because decaps added to a routed block
+# break the Metal1 spacing rule (M1.b).
+filler_placement $fill_cells
 global_connect
 detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer $top_signal_layer
 check_placement

@@ -46,6 +46,67 @@ for {set band 0} {$band < $bands} {incr band} {
   }
 }
 
+# ----------------------------------------------------------------
+# Chain end
+# ----------------------------------------------------------------
+# scan_out must be known once rst_n has been low in functional mode,
+# so the chain ends on a register whose reset or set pin is driven from
+# the rst_n port through buffers and inverters only. A register that
+# the RTL does not reset has that pin on a tie cell instead. Of these,
+# the one nearest the scan_out pin leaves its place in the chain and
+# ends it, because the port's budget leaves that path little time. A
+# synchronizer's first stage may be metastable and never ends the chain.
+proc reset_from_port {inst} {
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+      if {"rst_n" in [lmap bterm [$net getBTerms] { $bterm getName }]} {
+        return 1
+      }
+      set driver "NULL"
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver [$term getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+  }
+  return 0
+}
+
+set pin [[$block findBTerm scan_out] getBBox]
+set pin_x [expr {[$pin xCenter] / double($dbu)}]
+set pin_y [expr {[$pin yCenter] / double($dbu)}]
+set location [dict create]
+foreach flop $flops {
+  dict set location [lindex $flop 0] [lrange $flop 1 2]
+}
+set end -1
+set nearest 0.0
+for {set index 0} {$index < [llength $chain]} {incr index} {
+  set inst [lindex $chain $index]
+  if {![reset_from_port $inst] || [regexp $synchronizer_first [$inst getName]]} {
+    continue
+  }
+  lassign [dict get $location $inst] x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$end < 0 || $distance < $nearest} {
+    set end $index
+    set nearest $distance
+  }
+}
+if {$end < 0} {
+  error "no register reset from rst_n can end the scan chain"
+}
+set last [lindex $chain $end]
+set chain [linsert [lreplace $chain $end $end] end $last]
+
 # Q of each flip-flop feeds the scan data of the next
 proc output_net {inst} {
   set q [$inst findITerm Q]
@@ -90,3 +151,4 @@ odb::dbNet_destroy $constant
 $scan_out connect $previous
 
 puts [format "Scan chain: %d flip-flops in %d bands of %.1f um" [llength $chain] $bands $band_height]
+puts [format "Scan chain: ends on %s, %.1f um from scan_out" [$last getName] $nearest]

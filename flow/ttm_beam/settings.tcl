@@ -83,8 +83,10 @@ set target_utilization 0.56
 set tree_and_repair_growth 0.08
 set row_height 3.78
 set site_width 0.48
-# Keep-out around every SRAM
+# Keep-out for logic around every SRAM
 set macro_halo 40.0
+# Rows stop this far from an SRAM's edge
+set row_clearance 2.0
 set signal_layers Metal2-Metal5
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
@@ -113,6 +115,8 @@ set scan_twins {
 }
 # Chains through the partition
 set scan_chains 1
+# First stages of the synchronizers, which may not drive scan_out
+set synchronizer_first {\.stage1(\$|\[|$)}
 
 # ----------------------------------------------------------------
 # Placement
@@ -127,3 +131,10 @@ set clock_max_slew 0.20
 set setup_margin   0.05
 # Hold into the SRAMs needs more margin than the flip-flops
 set hold_margin    0.15
+
+# ----------------------------------------------------------------
+# Fill
+# ----------------------------------------------------------------
+# Decaps in place of the wide fillers raise the Activ density, which
+# the chip's density rule needs.
+set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
