@@ -104,11 +104,20 @@ foreach link $links {
   set reference(fe_clk$link) [list -clock fe_clk$link -reference_pin $capture]
 }
 
+# That register may sit up to the link's capture skew (0.1 ns planned)
+# from the mean of its clock, so the link chains' budgets are widened by
+# 0.15 ns either way to hold against the mean as well.
+set margin(core_clk) 0.0
+set margin(rec_clk)  0.0
+foreach link $links {
+  set margin(fe_clk$link) 0.15
+}
+
 foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10} {
-  set_input_delay  {*}$reference($clock) -max 4.2 [get_ports scan_in[$chain]]
-  set_input_delay  {*}$reference($clock) -min 0.0 [get_ports scan_in[$chain]]
-  set_output_delay {*}$reference($clock) -max 2.1 [get_ports scan_out[$chain]]
-  set_output_delay {*}$reference($clock) -min 0.0 [get_ports scan_out[$chain]]
+  set_input_delay  {*}$reference($clock) -max [expr {4.2 + $margin($clock)}] [get_ports scan_in[$chain]]
+  set_input_delay  {*}$reference($clock) -min [expr {0.0 - $margin($clock)}] [get_ports scan_in[$chain]]
+  set_output_delay {*}$reference($clock) -max [expr {2.1 + $margin($clock)}] [get_ports scan_out[$chain]]
+  set_output_delay {*}$reference($clock) -min [expr {0.0 - $margin($clock)}] [get_ports scan_out[$chain]]
 }
 
 # ----------------------------------------------------------------

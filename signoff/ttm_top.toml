@@ -55,6 +55,8 @@ name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
 name = "bondpad_70x70"
 lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
 gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib  = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.sv"]
 
 [[macro]]
 name = "sg13g2_Corner"
@@ -116,6 +118,50 @@ name = [
   "u_pad_spi_miso.u_pad/pad",
 ]
 reason = "the specification's 10 pF board load on every output lies above the output pad's Liberty limit and inside its tables"
+
+# ------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------
+# Reset assertion reaches every register at once, through the
+# synchronizers' asynchronous clears; only the release is synchronous.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "reset assertion: rst_n clears every reset synchronizer at once and is held for at least two cycles of the slowest clock (specification, resets), so a register that samples a cleared register during assertion holds a value that no state or output uses until the release, which each domain's synchronizer times"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.link_hold_n", "u_reset_ctrl.gen_link[*].u_fe_sync.stage2"]
+modes  = ["func"]
+reason = "a link soft reset from a core_clk register clears the link's reset synchronizers, whose outputs alone reach the link clock's registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sclk", "spi_mosi", "spi_cs_n"]
+reason = "SPI pins, asynchronous to core_clk, each into a two-stage synchronizer and oversampled on core_clk; spi_sclk high and low times of at least 45 ns (interface, SPI) span five core_clk cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_link_rx.u_fifo.write_gray", "g_link[*].u_link_rx.u_fifo.read_gray",
+          "u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_link_rx.loss_toggle", "g_link[*].u_link_rx.u_assembler.framed_q",
+          "u_reset_ctrl.out_request", "u_serializer.reset_ack"]
+reason = "level or toggle flags held for many cycles of the receiving clock: framing loss and framed state of a link, and the output path's reset request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_link[*].u_link_rx.u_fifo.memory"]
+reason = "link FIFO words, written a cycle before the write pointer moves and read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_out_fifo.g_entry[*].word"]
+reason = "output FIFO words, written a cycle before the write pointer moves and read only once the synchronized write pointer shows them"
 
 # ------------------------------------------------------------------
 # Scan
