@@ -60,7 +60,9 @@ set_output_delay -clock out_fclk -max -1.0 $lanes
 set_output_delay -clock out_fclk -min  1.0 $lanes
 
 # The lanes switch with the out_fclk edge that leaves with them, and the
-# window of plus or minus 1.0 ns is checked against that same edge.
+# window of plus or minus 1.0 ns is checked against that same edge. Both
+# come from one rec_clk edge; the proof is in the specification, section
+# on the output clock and window.
 set_multicycle_path 0 -setup -to $lanes
 set_multicycle_path -1 -hold -to $lanes
 

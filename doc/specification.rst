@@ -784,6 +784,19 @@ the data is stable about 4.2 ns before and 4.3 ns after its sampling
 edge at slow. The output pin margin report on the routed top gives the
 measured window per pin and corner, kept in the run records.
 
+The functional constraints compare each output lane with the out_fclk
+edge that leaves with it (a multicycle of 0 for setup and -1 for hold).
+This is the true relation, for the following reason. out_data, out_valid
+and out_fclk are all launched by the same rising edge of rec_clk: the
+lanes by the serializer's output registers, and out_fclk by rec_clk
+itself through the delay cells. Nothing else drives out_fclk, so the
+rising edge that a lane's change travels with is the one launched in the
+same rec_clk cycle, never the one before or after. The default check
+against the next out_fclk edge would time a relation that the recorder
+never uses. The chip bench samples every lane on the falling edge of
+out_fclk and checks each record against the reference model, which
+fails if a lane were sampled from a neighbouring cycle.
+
 
 9 Power grid
 ============
