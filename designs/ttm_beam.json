@@ -83,7 +83,8 @@
       "+test=stall +seed=6",
       "+test=calib +seed=7",
       "+test=model_cases +seed=8",
-      "+test=epochs +seed=9"
+      "+test=epochs +seed=9",
+      "+test=registers +seed=10"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_beam0"

@@ -116,6 +116,25 @@ module ttm_tb;
   end
 
   // ------------------------------------------------------------
+  // spi_miso leaves a core_clk register
+  // ------------------------------------------------------------
+  // A change away from a rising edge of core_clk is allowed only where
+  // rst_n clears the register asynchronously.
+  realtime last_core_rise = -1.0;
+  realtime last_reset_fall = -1.0;
+  int      miso_phase_errors = 0;
+
+  always @(posedge core_clk)
+    last_core_rise = $realtime;
+
+  always @(negedge rst_n)
+    last_reset_fall = $realtime;
+
+  always @(spi_miso)
+    if ($realtime > 0.0 && rst_n === 1'b1 && $realtime != last_core_rise && $realtime != last_reset_fall)
+      miso_phase_errors++;
+
+  // ------------------------------------------------------------
   // Bench parts
   // ------------------------------------------------------------
   ttm_spi_master u_spi (
@@ -853,6 +872,8 @@ module ttm_tb;
     #(1000.0);
     if (u_spi.miso_errors != 0)
       report_error($sformatf("spi_miso was not low outside read data in %0d bits", u_spi.miso_errors));
+    if (miso_phase_errors != 0)
+      report_error($sformatf("spi_miso changed away from a rising edge of core_clk %0d times", miso_phase_errors));
     if (u_recorder.long_runs != 0)
       report_error($sformatf("out_valid stayed high for more than 1,024 records %0d times", u_recorder.long_runs));
     if (u_recorder.unknown_beats != 0)
@@ -917,6 +938,7 @@ module ttm_tb;
       "calib":       test_calib();
       "model_cases": test_model_cases();
       "epochs":      test_epochs();
+      "registers":   test_registers();
       default:    report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();

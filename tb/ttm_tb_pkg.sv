@@ -49,6 +49,7 @@ package ttm_tb_pkg;
     int          skip_markers;
     int          reserved_words;
     logic [1:0]  reserved_kind;
+    bit          reserved_gap;
 
     // the model follows every word as it is queued
     ttm_chip_model model;
@@ -81,6 +82,7 @@ package ttm_tb_pkg;
       skip_markers = 0;
       reserved_words = 0;
       reserved_kind = KIND_RESERVED;
+      reserved_gap = 0;
       words = 0;
       hits = 0;
       markers = 0;
@@ -213,7 +215,7 @@ package ttm_tb_pkg;
         stamp(-1, 1, 7'(rng.range(0, 127)), coarse, fine);
         word = word_pack(reserved_kind, 2'(rng.range(0, 3)), coarse, fine);
         words++;
-        return word_item(word, 0);
+        return word_item(word, reserved_gap);
       end
       if (!active || hit_budget == 0 || !rng.chance(hit_percent))
         return idle_item();

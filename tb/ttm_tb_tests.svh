@@ -393,9 +393,11 @@
     start_laser(2000.0);
     run_us(5.0);
 
-    // a lost marker on link 3: its hits are dropped and counted until the next one
-    frontend[3].skip_markers = 1;
-    run_us(5.0);
+    // a lost marker on each link in turn: its hits are dropped and counted until the next one
+    for (int n = 0; n < 4; n++) begin
+      frontend[n].skip_markers = 1;
+      run_us(5.0);
+    end
 
     // link reset released on each beat of a word at full rate, then framed again by a marker
     for (int i = 0; i < 7; i++) begin
@@ -431,6 +433,19 @@
     end
     run_us(4.0);
 
+    // every framing loss counter past 512: reserved words, each after an idle beat
+    for (int n = 0; n < 4; n++) begin
+      frontend[n].reserved_gap = 1;
+      frontend[n].reserved_words = 520;
+      reserved[n] += 520;
+    end
+    while (frontend[0].reserved_words + frontend[1].reserved_words + frontend[2].reserved_words +
+           frontend[3].reserved_words != 0)
+      #(500.0);
+    for (int n = 0; n < 4; n++)
+      frontend[n].reserved_gap = 0;
+    run_us(3.0);
+
     quiesce();
     read_counters(now, READ_EXTRAS);
     void'(check_accounting(now, zero_counters()));
@@ -445,13 +460,13 @@
                                losses, reserved[n], resets[n]));
       if (now.beam[n].reserved != reserved[n])
         report_error($sformatf("beam %0d CNT_RESERVED counted %0d, expected %0d", n, now.beam[n].reserved, reserved[n]));
-      if (now.missed_group[n] != (n == 3 ? 1 : 0))
-        report_error($sformatf("MISSED_GROUP[%0d] counted %0d", n, now.missed_group[n]));
+      if (now.missed_group[n] != 1)
+        report_error($sformatf("MISSED_GROUP[%0d] counted %0d, expected 1", n, now.missed_group[n]));
+      if (now.beam[n].no_marker == 0)
+        report_error($sformatf("no hit of link %0d was dropped after its lost marker", n));
+      if (now.beam[n].resync == 0)
+        report_error($sformatf("beam %0d took no resynchronisation word for the missed group", n));
     end
-    if (now.beam[3].no_marker == 0)
-      report_error("no hit of link 3 was dropped after its lost marker");
-    if (now.beam[3].resync == 0)
-      report_error("beam 3 took no resynchronisation word for the missed group");
 
     // beam 2 alone and link 1 alone in mid-traffic, shot numbers and order kept
     for (int n = 0; n < 4; n++)
@@ -977,13 +992,37 @@
     if (model.expected_left() != 0)
       report_error($sformatf("M1: %0d scripted hits did not leave", model.expected_left()));
 
-    // M2, M3: beam 0 streams on every channel while the output stops for a few cycles at random
+    // Across the epoch change at shot 64, records of beam 0 written before it wait at the
+    // top for the markers of the other beams and then pass the nodes in a burst, one epoch
+    // old. None of them may be discarded.
+    advance_to_group(60);
     for (int n = 1; n < 4; n++)
       frontend[n].hit_percent = 5;
+    frontend[0].hit_percent = 30;
+    traffic(1);
+    start_laser(2000.0);
+    while (model.group < 67)
+      #(100.0);
+    quiesce();
+    if (model.expected_left() != 0)
+      report_error($sformatf("burst across an epoch change: %0d hits did not leave", model.expected_left()));
+
+    // M2, M3: beam 0 streams on every channel while the output stops for a few cycles at random.
+    // Halfway, the output stops from shot 127 to 129, so a backlog written before the epoch
+    // change at shot 128 drains through full node buffers one epoch old. All of it must leave.
+    advance_to_group(120);
     frontend[0].hit_percent = 100;
     traffic(1);
     start_laser(3000.0);
     for (int i = 0; i < 30; i++) begin
+      if (i == 15) begin
+        while (model.group < 127)
+          #(100.0);
+        rec_clock_on = 0;
+        while (model.group < 129)
+          #(100.0);
+        rec_clock_on = 1;
+      end
       run_us(real'(rng.range(3, 12)) * 0.1);
       rec_clock_on = 0;
       #(real'(rng.range(2, 8)) * 10.0);
@@ -1088,6 +1127,21 @@
       beam_enable(b, 1);
     end
 
+    // A record leaves once a later word of its link moves the beam bound
+    // past it. The later word, 10 Tc on, puts the bound one Tc and the
+    // largest channel delay (at most 5 Tc here) below itself, above the
+    // first record of every beam, and holds back only its own record.
+    fire_now();
+    for (int n = 0; n < 4; n++) begin
+      script_hit(n, 1, 20);
+      script_hit(n, 1, 10);
+    end
+    #(2000.0);
+    if (model.expected_left() != 4)
+      report_error($sformatf("bound of a later word: %0d records held, expected 4", model.expected_left()));
+    fire_now();
+    expect_all_left("records held by the bound of a later word");
+
     // A record whose key equals the bound of the other root input: a hit
     // clamped to TOF 0 right after the marker, out of gate, with the bound
     // at {shot, 0, 0}. The record wins the tie and leaves with no later word.
@@ -1145,9 +1199,26 @@
     // bound from shot 191 and it must age to 64 shots behind.
     advance_to_group(190);
     script_hit(2, 0, 20);
+
+    // Link 3 leaves a backlog of shot 190 behind the stopped output, and
+    // the epoch changes at shot 192 with beam 0 silent since marker 191.
+    // A bound one epoch old is not yet aged, so the backlog, which lies
+    // below it, leaves as soon as the output runs again.
+    rec_clock_on = 0;
+    frontend[3].hit_percent = 100;
+    frontend[3].hit_budget = 60;
+    frontend[3].active = 1;
+    while (frontend[3].hit_budget != 0)
+      #(100.0);
+    frontend[3].active = 0;
+    frontend[3].hit_budget = -1;
     fire_now();
     top_read(TOP_DISCARD, discard_before);
     set_link_enable(4'b1110);
+    fire_now();
+    rec_clock_on = 1;
+    drain();
+    expect_all_left("backlog below a bound one epoch old");
 
     // Only beam 3 sends records meanwhile. The aged bound releases a record
     // in the shot in which it turns stale, and records of two beams then
@@ -1180,4 +1251,104 @@
 
     read_counters(counters, 0);
     void'(check_accounting(counters, zero_counters()));
+  endtask
+
+  // ------------------------------------------------------------
+  // registers: every writable field read back, every gate of every beam
+  // ------------------------------------------------------------
+  task automatic expect_beam_fields(int b);
+    expect_beam(b, BEAM_WATERMARK, 32'hFFFF_FFFF, model.beams[b].watermark, "WATERMARK");
+    expect_beam(b, BEAM_MARKER_DELAY, 32'hFFFF_FFFF, model.beams[b].marker_delay, "MARKER_DELAY");
+    for (int c = 0; c < 4; c++) begin
+      expect_beam(b, BEAM_CHAN_DELAY + c, 32'hFFFF_FFFF, model.beams[b].channel_delay[c],
+                  $sformatf("CHAN_DELAY[%0d]", c));
+      expect_beam(b, BEAM_GATE_EN + c, 32'hFFFF_FFFF, model.beams[b].gate_enable[c],
+                  $sformatf("GATE_EN[%0d]", c));
+    end
+  endtask
+
+  // Enables of channel c in beam b: alternate bits, starting with 1 or 0
+  function automatic bit [7:0] gate_pattern(int b, int c, bit inverse);
+    bit [7:0] pattern;
+    pattern = ((b + c) % 2 == 0) ? 8'h55 : 8'hAA;
+    if (inverse)
+      pattern = ~pattern;
+    return pattern & 8'((1 << gates) - 1);
+  endfunction
+
+  task automatic test_registers();
+    ttm_random      rng;
+    chip_counters_t counters;
+
+    rng = new(seed * 7 + 13);
+    start_chip(40);
+    find_gates();
+
+    // top fields
+    top_write(TOP_LINK_EN, 32'h5);
+    expect_top(TOP_LINK_EN, 32'hFFFF_FFFF, 32'h5, "LINK_EN");
+    top_write(TOP_LINK_EN, 32'hF);
+    set_beam_mask(4'hA);
+    expect_top(TOP_BEAM_MASK, 32'hFFFF_FFFF, 32'hA, "BEAM_MASK");
+    set_beam_mask(4'h5);
+    expect_top(TOP_BEAM_MASK, 32'hFFFF_FFFF, 32'h5, "BEAM_MASK");
+    set_beam_mask(4'hF);
+    top_write(TOP_SHOT_WINDOW, 32'h0000_A55A);
+    expect_top(TOP_SHOT_WINDOW, 32'hFFFF_FFFF, 32'h0000_A55A, "SHOT_WINDOW");
+    set_window(40);
+
+    // beam fields, a different value in every beam, all read back after all writes
+    for (int b = 0; b < 4; b++) begin
+      set_watermark(b, int'(10'h155 ^ 10'(b * 67)));
+      set_marker_delay(b, 24'hA5_5A_C3 ^ 24'(b << 9));
+      for (int c = 0; c < 4; c++) begin
+        set_channel_delay(b, c, 24'h5A_A5_3C ^ 24'((b * 4 + c) << 17));
+        set_gate_enable(b, c, gate_pattern(b, c, 0));
+      end
+    end
+    for (int b = 0; b < 4; b++)
+      expect_beam_fields(b);
+
+    // windows overlap by half: gate g covers [30000 g, 30000 g + 60000)
+    // TOF units, and the shots give TOFs up to about 160000
+    shape_frontends(rng, 2);
+    for (int b = 0; b < 4; b++) begin
+      set_watermark(b, WATERMARK_RESET);
+      set_marker_delay(b, rng.range(0, 65536));
+      for (int c = 0; c < 4; c++) begin
+        set_channel_delay(b, c, rng.range(0, 65536));
+        for (int g = 0; g < gates; g++) begin
+          if (g > 0)
+            beam_write(b, gate_start_register(c, g), 30000 * g);
+          beam_write(b, gate_stop_register(c, g), 30000 * g + 60000);
+          model.beams[b].gate_start[c][g] = 30000 * g;
+          model.beams[b].gate_stop[c][g] = 30000 * g + 60000;
+        end
+      end
+      load_cal_bins(b, rng);
+      beam_enable(b, 1);
+    end
+
+    // the enables as written, then each bit inverted
+    for (int n = 0; n < 4; n++)
+      frontend[n].hit_percent = 30;
+    for (int phase = 0; phase < 2; phase++) begin
+      if (phase == 1)
+        for (int b = 0; b < 4; b++)
+          for (int c = 0; c < 4; c++)
+            set_gate_enable(b, c, gate_pattern(b, c, 1));
+      traffic(1);
+      start_laser(2000.0);
+      run_us(10.0);
+      quiesce();
+      expect_all_left($sformatf("gate phase %0d", phase));
+    end
+
+    read_counters(counters, 0);
+    void'(check_accounting(counters, zero_counters()));
+    for (int b = 0; b < 4; b++)
+      for (int c = 0; c < 4; c++)
+        if (records_seen[b][c] == outgate_seen[b][c] || outgate_seen[b][c] == 0)
+          report_error($sformatf("beam %0d channel %0d: %0d records, %0d out of gate: both kinds are needed",
+                                 b, c, records_seen[b][c], outgate_seen[b][c]));
   endtask
