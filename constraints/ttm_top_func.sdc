@@ -51,6 +51,18 @@ foreach link $links {
   set_input_delay -clock fe_clk$link -clock_fall -min 1.8 $lanes
 }
 
+# Each lane's evening gate lets a rise pass only through its delayed
+# input B and a fall only through its direct input A. The other two
+# arcs cannot switch the output; the proof is in the specification,
+# section on forwarded clocks and lanes.
+foreach link $links {
+  for {set bit 0} {$bit < 9} {incr bit} {
+    set gate "g_link\[$link\].u_link_rx.gen_lane\[$bit\].u_even.u_even_and"
+    set_false_path -rise_through [get_pins $gate/A]
+    set_false_path -fall_through [get_pins $gate/B]
+  }
+}
+
 # ----------------------------------------------------------------
 # Output link
 # ----------------------------------------------------------------
@@ -109,17 +121,17 @@ foreach link $links {
 # That register may sit up to the link's capture skew (0.1 ns planned)
 # from the mean of its clock, so the link chains' budgets are widened by
 # 0.15 ns either way to hold against the mean as well.
-set margin(core_clk) 0.0
-set margin(rec_clk)  0.0
+set scan_margin(core_clk) 0.0
+set scan_margin(rec_clk)  0.0
 foreach link $links {
-  set margin(fe_clk$link) 0.15
+  set scan_margin(fe_clk$link) 0.15
 }
 
 foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10} {
-  set_input_delay  {*}$reference($clock) -max [expr {4.2 + $margin($clock)}] [get_ports scan_in[$chain]]
-  set_input_delay  {*}$reference($clock) -min [expr {0.0 - $margin($clock)}] [get_ports scan_in[$chain]]
-  set_output_delay {*}$reference($clock) -max [expr {2.1 + $margin($clock)}] [get_ports scan_out[$chain]]
-  set_output_delay {*}$reference($clock) -min [expr {0.0 - $margin($clock)}] [get_ports scan_out[$chain]]
+  set_input_delay  {*}$reference($clock) -max [expr {4.2 + $scan_margin($clock)}] [get_ports scan_in[$chain]]
+  set_input_delay  {*}$reference($clock) -min [expr {0.0 - $scan_margin($clock)}] [get_ports scan_in[$chain]]
+  set_output_delay {*}$reference($clock) -max [expr {2.1 + $scan_margin($clock)}] [get_ports scan_out[$chain]]
+  set_output_delay {*}$reference($clock) -min [expr {0.0 - $scan_margin($clock)}] [get_ports scan_out[$chain]]
 }
 
 # ----------------------------------------------------------------

@@ -747,6 +747,19 @@ The lane margin report on the routed top gives each lane's mismatch for
 rising and falling data at both corners, and its figures are kept in the
 run records.
 
+A timer sees both inputs of the evening AND gate as paths for both
+edges, so it would time a rise through the direct input and a fall
+through the delayed one. Neither can occur. The delayed input B is the
+direct input A passed through the delay cell, and a lane holds each bit
+for a full 10 ns link period, far longer than the 0.55 ns delay. On a
+rise, A goes high while B is still low, so the output rises only when B
+follows. On a fall, A going low takes the output low at once, and B
+falling later changes nothing. The functional constraints therefore
+declare a false path for a rise through A and a fall through B of each
+of the 36 gates. The chip bench drives every lane with both values in
+checked data, and a lane whose gate passed the wrong edge would show
+only in timing, which the lane margin report measures.
+
 8.3 Output clock and window
 ---------------------------
 

@@ -40,13 +40,12 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------
 # Output window
 # ----------------------------------------------------------------
-# The tree puts out_fclk's delay cell on a leaf beside the output
-# registers. The window of plus or minus 1.0 ns leaves each pin about
-# 0.1 ns either way at the slow corner, so every output way is built
-# alike by hand: one kind of register, whose Q sees only two buffers
-# beside it, one to the pad and one to the register's other loads. The
-# cells and nets of these ways and of out_fclk are kept from repair,
-# which would time them with a clock as data.
+# The window of plus or minus 1.0 ns leaves each pin about 0.1 ns
+# either way at the slow corner, so every output way is built alike by
+# hand: one kind of register, whose Q sees only two buffers beside it,
+# one to the pad and one to the register's other loads. The cells and
+# nets of these ways and of out_fclk are kept from repair, which would
+# time them with a clock as data.
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -65,6 +64,8 @@ proc add_cell {master name x y} {
 
 set window_cells {}
 set window_nets {}
+set pad_buffers {}
+set forward_cells {}
 set ports [list out_valid]
 for {set bit 0} {$bit < 16} {incr bit} {
   lappend ports "out_data\[$bit\]"
@@ -112,11 +113,13 @@ foreach port $ports {
   }
   lappend window_cells $register $driver $fanout
   lappend window_nets $data $pad_net
+  lappend pad_buffers $driver
 }
 foreach inst [$block getInsts] {
-  if {[string match *u_forward_delay* [$inst getName]]} {
+  if {[string match u_forward_delay.gen_stage* [plain_name $inst]]} {
     lappend window_cells $inst
     lappend window_nets [[$inst findITerm X] getNet]
+    lappend forward_cells $inst
   }
 }
 global_connect
@@ -128,6 +131,154 @@ detailed_placement
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------
+# Lane matching
+# ----------------------------------------------------------------
+# Each link's matching cells take the delay cell kind that brings the
+# worst rise or fall mismatch of its lanes nearest zero on the built
+# tree. The link trees differ, so every link is tuned alone.
+source flow/ttm_top/reports.tcl
+set match_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp $lane_match_cells [plain_name $inst] -> link]} {
+    dict lappend match_cells $link $inst
+  }
+}
+# The cells stay kept from repair, so each swap lifts that for a moment
+proc swap_kept {cells master} {
+  foreach inst $cells {
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+foreach link {0 1 2 3} {
+  set best ""
+  foreach master $match_masters {
+    swap_kept [dict get $match_cells $link] $master
+    set values [link_mismatches $link]
+    set worst [tcl::mathfunc::max {*}[lmap value $values {expr {abs($value)}}]]
+    puts [format "cts: link %d with %-21s worst mismatch %6.3f ns" $link $master $worst]
+    if {$best eq "" || $worst < [lindex $best 1]} {
+      set best [list $master $worst]
+    }
+  }
+  swap_kept [dict get $match_cells $link] [lindex $best 0]
+  puts "cts: link $link matches with [lindex $best 0]"
+}
+
+# ----------------------------------------------------------------
+# Output window, tuned on the tree
+# ----------------------------------------------------------------
+# The window moves by 0.1 to 0.3 ns with the rec_clk leaves from one
+# placement to the next. out_fclk's delay cell and each pin's pad driver
+# take the kinds that leave the output pins the most margin, judged with
+# this one corner loaded as sign-off times it: the least of a pin's
+# setup and hold slack and of its place in the window, where the shared
+# rec_clk buffers earn no credit, since the clock is the data here.
+proc pin_margin {port} {
+  set fclk [get_ports out_fclk]
+  set margins {}
+  foreach edge {rise fall} {
+    set early [expr {[get_property [get_ports $port] arrival_min_$edge] - [get_property $fclk arrival_max_rise]}]
+    set late  [expr {[get_property [get_ports $port] arrival_max_$edge] - [get_property $fclk arrival_min_rise]}]
+    lappend margins [expr {$::output_window + $early}] [expr {$::output_window - $late}]
+  }
+  foreach delay {max min} {
+    foreach end [find_timing_paths -to [get_ports $port] -path_delay $delay] {
+      lappend margins [expr {[$end slack] * 1e9}]
+    }
+  }
+  return [tcl::mathfunc::min {*}$margins]
+}
+
+# Each pin's driver kind for the present out_fclk, and the least margin
+proc choose_drivers {} {
+  set worst ""
+  set kinds {}
+  foreach port $::ports buffer $::pad_buffers {
+    set best ""
+    foreach driver $::pad_drivers {
+      swap_kept [list $buffer] $driver
+      set margin [pin_margin $port]
+      if {$best eq "" || $margin > [lindex $best 1]} {
+        set best [list $driver $margin]
+      }
+    }
+    swap_kept [list $buffer] [lindex $best 0]
+    lappend kinds [lindex $best 0]
+    if {$worst eq "" || [lindex $best 1] < $worst} {
+      set worst [lindex $best 1]
+    }
+  }
+  return [list $worst $kinds]
+}
+
+# The tree gives out_fclk's delay cell a leaf of its own, whose delay
+# follows no register's. The cell may instead join the leaf of one of
+# the output registers, so that out_fclk and those pins leave from one
+# net; each leaf is tried with each kind of cell.
+set forward_input [[lindex $forward_cells 0] findITerm A]
+set tree_leaf [$forward_input getNet]
+set leaves [list $tree_leaf]
+foreach register $window_cells {
+  if {[string match sg13g2_sdf* [[$register getMaster] getName]]} {
+    set leaf [[$register findITerm CLK] getNet]
+    if {$leaf ni $leaves} {
+      lappend leaves $leaf
+    }
+  }
+}
+
+proc move_forward_input {leaf} {
+  set cell [$::forward_input getInst]
+  $cell setDoNotTouch 0
+  $::forward_input disconnect
+  $::forward_input connect $leaf
+  $cell setDoNotTouch 1
+  estimate_parasitics -placement
+}
+
+set best ""
+foreach leaf $leaves {
+  move_forward_input $leaf
+  foreach forward $forward_delays {
+    swap_kept $forward_cells $forward
+    lassign [choose_drivers] worst kinds
+    set counts [lmap driver $pad_drivers {llength [lsearch -all -exact $kinds $driver]}]
+    puts [format "cts: out_fclk from %-40s delay %-21s drivers %-12s least margin %6.3f ns" \
+      [$leaf getName] $forward [join $counts /] $worst]
+    if {$best eq "" || $worst > [lindex $best 3]} {
+      set best [list $leaf $forward $kinds $worst]
+    }
+  }
+}
+lassign $best leaf forward kinds worst
+move_forward_input $leaf
+swap_kept $forward_cells $forward
+foreach buffer $pad_buffers driver $kinds {
+  swap_kept [list $buffer] $driver
+}
+puts [format "cts: out_fclk from %s, delay %s, least margin %.3f ns" [$leaf getName] $forward $worst]
+foreach port $ports driver $kinds {
+  puts "cts: $port pad driver $driver"
+}
+
+# A leaf buffer left without a load goes, and so does a parent that it
+# leaves without one
+set net $tree_leaf
+while {[llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]
+       && [[lindex [$net getITerms] 0] isOutputSignal]} {
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set input [[$buffer findITerm A] getNet]
+  puts "cts: [$buffer getName] left without a load goes"
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $net
+  set net $input
+}
+detailed_placement
 
 # ----------------------------------------------------------------
 # Timing repair, slow corner
@@ -146,14 +297,14 @@ check_placement
 # ----------------------------------------------------------------
 # Reports, slow corner
 # ----------------------------------------------------------------
-source flow/ttm_top/reports.tcl
 estimate_parasitics -placement
 slack_table   cts slow $build/reports/cts_slow_slack.txt
 clock_table   cts slow $build/reports/cts_slow_clocks.txt
 capture_table cts slow $build/reports/cts_slow_capture.txt
+lane_table    cts slow $build/reports/cts_slow_lanes.txt
 report_checks -path_delay max -group_path_count 3 -digits 3 > $build/reports/cts_slow_setup.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $build/reports/cts_slow_hold.txt
-foreach table {slack clocks capture} {
+foreach table {slack clocks capture lanes} {
   puts [read [open $build/reports/cts_slow_$table.txt]]
 }
 report_design_area

@@ -32,8 +32,9 @@ estimate_parasitics -placement
 slack_table   cts fast $build/reports/cts_fast_slack.txt
 clock_table   cts fast $build/reports/cts_fast_clocks.txt
 capture_table cts fast $build/reports/cts_fast_capture.txt
+lane_table    cts fast $build/reports/cts_fast_lanes.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $build/reports/cts_fast_hold.txt
-foreach table {slack clocks capture} {
+foreach table {slack clocks capture lanes} {
   puts [read [open $build/reports/cts_fast_$table.txt]]
 }
 report_design_area

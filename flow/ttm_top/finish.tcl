@@ -23,12 +23,15 @@ if {$corner eq "slow"} {
   set routing [llength [regexp -all -inline {violation type:} [read [open $build/reports/finish_drc.rpt]]]]
   set antennas [check_antennas -report_file $build/reports/finish_antennas.txt]
   set cells 0
+  set decap 0
   set fill 0
   foreach inst [[ord::get_db_block] getInsts] {
-    set type [[$inst getMaster] getType]
-    if {$type eq "CORE_SPACER"} {
+    set master [$inst getMaster]
+    if {[string match sg13g2_decap_* [$master getName]]} {
+      incr decap
+    } elseif {[$master getType] eq "CORE_SPACER"} {
       incr fill
-    } elseif {[string match CORE* $type]} {
+    } elseif {[string match CORE* [$master getType]]} {
       incr cells
     }
   }
@@ -36,6 +39,7 @@ if {$corner eq "slow"} {
   puts $channel "routing violations  $routing"
   puts $channel "antenna violations  $antennas"
   puts $channel "standard cells      $cells"
+  puts $channel "decap cells         $decap"
   puts $channel "filler cells        $fill"
   close $channel
   puts [read [open $build/reports/finish_counts.txt]]
@@ -66,11 +70,12 @@ source flow/ttm_top/reports.tcl
 slack_table   route $corner $build/reports/finish_${corner}_slack.txt
 clock_table   route $corner $build/reports/finish_${corner}_clocks.txt
 capture_table route $corner $build/reports/finish_${corner}_capture.txt
+lane_table    route $corner $build/reports/finish_${corner}_lanes.txt
 report_checks -path_delay max -group_path_count 3 -digits 3 -fields {slew cap fanout} \
   > $build/reports/finish_${corner}_setup.txt
 report_checks -path_delay min -group_path_count 3 -digits 3 > $build/reports/finish_${corner}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
   > $build/reports/finish_${corner}_limits.txt
-foreach table {slack clocks capture} {
+foreach table {slack clocks capture lanes} {
   puts [read [open $build/reports/finish_${corner}_$table.txt]]
 }

@@ -2,6 +2,9 @@
 # floorplan.tcl  Chip die, pad ring and partition placement
 # ----------------------------------------------------------------
 
+# Build folder, which make passes
+set build $::env(TOP_BUILD)
+
 # The open flow platform's copy of the kit's views, which sign-off reads too
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -256,6 +259,33 @@ foreach bterm [$block getBTerms] {
 place_io_terminals $outside
 remove_io_rows
 
+# A port keeps one shape, the bond pad on which the wire lands: the
+# detailed router's checker stops on a terminal with several pins
+# (DRT-0302). The pad cell's pin abuts the bond pad.
+foreach bterm [$block getBTerms] {
+  set pins [$bterm getBPins]
+  if {[llength $pins] < 2} {
+    continue
+  }
+  set largest ""
+  set largest_area -1
+  foreach pin $pins {
+    set area 0
+    foreach box [$pin getBoxes] {
+      set area [expr {$area + double([$box getDX]) * [$box getDY]}]
+    }
+    if {$area > $largest_area} {
+      set largest $pin
+      set largest_area $area
+    }
+  }
+  foreach pin $pins {
+    if {$pin ne $largest} {
+      odb::dbBPin_destroy $pin
+    }
+  }
+}
+
 # ----------------------------------------------------------------
 # Partitions
 # ----------------------------------------------------------------
@@ -312,5 +342,5 @@ puts [format "floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)
 puts [format "floorplan: partitions %.2f x %.2f um, west column at x %.2f, east at %.2f, rows at y %.2f and %.2f" \
   $beam_width $beam_height $x_west $x_east $y_south $y_north]
 
-write_db build/ttm_top/floorplan.odb
-write_def build/ttm_top/floorplan.def
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -147,7 +147,8 @@ defaults = declaration.params_as_hash(declaration.get_parameters())
 edge_box = float(re.sub("[a-zA-Z]+", "", defaults["edgeBox"].default))
 width = die.width() * dbu - 2 * edge_box
 height = die.height() * dbu - 2 * edge_box
-seal = layout.add_pcell_variant(library, declaration.id(), {"w": f"{width}u", "l": f"{height}u"})
+# The cell's l runs along x and its w along y
+seal = layout.add_pcell_variant(library, declaration.id(), {"l": f"{width}u", "w": f"{height}u"})
 top_cell.insert(pya.CellInstArray(seal, pya.Trans(die.left, die.bottom)))
 
 # ----------------------------------------------------------------

@@ -7,7 +7,9 @@ set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 read_liberty $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 read_liberty $::env(BEAM_LIB_TYPICAL)
-read_db build/ttm_top/placed.odb
+# Build folder, which make passes
+set build $::env(TOP_BUILD)
+read_db $build/placed.odb
 read_sdc constraints/ttm_top_func.sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
@@ -26,11 +28,11 @@ foreach inst [$block getInsts] {
 }
 set_power_activity -global -activity 0.1
 
-file mkdir build/ttm_top/reports
+file mkdir $build/reports
 set worst 0.0
 foreach {net pin volts} {VDD vdd 1.2 VSS vss 0.0} {
   # Sources on the supply pin of every core supply pad of the net
-  set sources build/ttm_top/reports/ir_sources_$net.csv
+  set sources $build/reports/ir_sources_$net.csv
   set file [open $sources w]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
@@ -44,7 +46,7 @@ foreach {net pin volts} {VDD vdd 1.2 VSS vss 0.0} {
   close $file
 
   with_output_to_variable text {
-    analyze_power_grid -net $net -vsrc $sources -voltage_file build/ttm_top/reports/ir_$net.csv
+    analyze_power_grid -net $net -vsrc $sources -voltage_file $build/reports/ir_$net.csv
   }
   puts $text
   if {![regexp {Worstcase IR drop: ([0-9.eE+-]+) V} $text -> drop]} {

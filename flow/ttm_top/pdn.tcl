@@ -2,7 +2,9 @@
 # pdn.tcl  Core ring, TopMetal2 grid and partition connections
 # ----------------------------------------------------------------
 
-read_db build/ttm_top/scan.odb
+# Build folder, which make passes
+set build $::env(TOP_BUILD)
+read_db $build/scan.odb
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
@@ -46,5 +48,5 @@ pdngen
 source flow/ttm_top/check_tm2.tcl
 check_tm2_spacing [ord::get_db_block]
 
-write_db build/ttm_top/pdn.odb
-write_def build/ttm_top/pdn.def
+write_db $build/pdn.odb
+write_def $build/pdn.def

@@ -136,6 +136,33 @@ foreach port $outputs {
 puts "place: $fenced cells fenced in front of their pads"
 
 # ----------------------------------------------------------------
+# Lane evening and matching cells
+# ----------------------------------------------------------------
+# Repair takes these delay cells for buffers: it removed the evening
+# cells, so the pad drove the AND gate alone, and resized the matching
+# cells. They and all their nets are kept from every repair from here
+# on. The clock tree stage picks the matching cells' kind.
+set lane_cells {}
+set lane_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp $lane_delay_cells [plain_name $inst]]} {
+    lappend lane_cells [$inst getName]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend lane_nets [$net getName]
+      }
+    }
+  }
+}
+if {[llength $lane_cells] != 36 * 3} {
+  error "found [llength $lane_cells] lane evening and matching cells, not [expr {36 * 3}]"
+}
+set_dont_touch [get_cells $lane_cells]
+set_dont_touch [get_nets [lsort -unique $lane_nets]]
+puts "place: [llength $lane_cells] lane cells and [llength [lsort -unique $lane_nets]] nets kept from repair"
+
+# ----------------------------------------------------------------
 # Channels
 # ----------------------------------------------------------------
 

@@ -101,3 +101,91 @@ proc capture_table {stage corner file} {
   set_derates 0.95 1.05
   close $channel
 }
+
+# ----------------------------------------------------------------
+# Input lanes
+# ----------------------------------------------------------------
+
+# The pad pin on a port's net, where the board's driver ends
+proc port_pad_pin {port} {
+  foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports $port]]] {
+    set cell [get_name [get_property [get_property $pin instance] liberty_cell]]
+    if {[string match sg13g2_IOPad* $cell]} {
+      return $pin
+    }
+  }
+  error "port $port reaches no pad"
+}
+
+proc link_lanes {link} {
+  set lanes {}
+  for {set bit 0} {$bit < 8} {incr bit} {
+    lappend lanes "fe_lane${link}\[$bit\]"
+  }
+  lappend lanes fe_valid$link
+  return $lanes
+}
+
+# Data delay from a lane's pad pin to its capture register, less the
+# clock delay from the link clock's pad pin to that register's clock pin,
+# for one edge of the data and without derates
+proc lane_mismatch {link port edge} {
+  set clock_pad [port_pad_pin fe_clk$link]
+  set data_pad [get_full_name [port_pad_pin $port]]
+  set worst ""
+  foreach end [find_timing_paths -${edge}_from [get_ports $port] -path_delay max \
+      -group_path_count 100 -endpoint_path_count 1] {
+    set start ""
+    foreach point [get_property $end points] {
+      if {[get_full_name [get_property $point pin]] eq $data_pad} {
+        set start [get_property $point arrival]
+      }
+    }
+    if {$start eq ""} {
+      error "the path of $port does not pass its pad pin"
+    }
+    set data [expr {[get_property [lindex [get_property $end points] end] arrival] - $start}]
+    set clock_pin [get_pins -of_objects [get_property [$end pin] instance] -filter "is_register_clock == 1"]
+    set clock [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_pad arrival_max_fall]}]
+    set mismatch [expr {$data - $clock}]
+    if {$worst eq "" || abs($mismatch) > abs($worst)} {
+      set worst $mismatch
+    }
+  }
+  if {$worst eq ""} {
+    error "lane $port reaches no register"
+  }
+  return $worst
+}
+
+# Rise and fall mismatch of every lane of a link, in ns
+proc link_mismatches {link} {
+  set_derates 1.0 1.0
+  set values {}
+  foreach port [link_lanes $link] {
+    lappend values [lane_mismatch $link $port rise] [lane_mismatch $link $port fall]
+  }
+  set_derates 0.95 1.05
+  return $values
+}
+
+# Worst mismatch and spread of each link, and its matching cell kind
+proc lane_table {stage corner file} {
+  set channel [open $file w]
+  puts $channel [format "%-6s %-5s %-5s %-21s %9s %9s %9s %9s" stage corner link match \
+    first_ns last_ns worst_ns spread_ns]
+  foreach link {0 1 2 3} {
+    set values [link_mismatches $link]
+    set first [tcl::mathfunc::min {*}$values]
+    set last  [tcl::mathfunc::max {*}$values]
+    set kinds {}
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[regexp $::lane_match_cells [plain_name $inst] -> number] && $number == $link} {
+        lappend kinds [[$inst getMaster] getName]
+      }
+    }
+    puts $channel [format "%-6s %-5s %-5s %-21s %9.3f %9.3f %9.3f %9.3f" $stage $corner $link \
+      [join [lsort -unique $kinds] ,] $first $last [expr {max(abs($first), abs($last))}] [expr {$last - $first}]]
+  }
+  close $channel
+}

@@ -111,12 +111,41 @@ set_global_routing_layer_adjustment Metal3 0.50
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $build/reports/route_congestion.rpt
 
+# The clock tree's cells are locked, so that legalizing the repair's
+# cells moves none of them. A moved root buffer is routed again through
+# the crowded centre channel: the core clock's root then went round the
+# west column, 4.9 mm, and came 0.5 ns later at every register.
+set locked 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      set cell [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$cell getPlacementStatus] eq "PLACED"} {
+        $cell setPlacementStatus LOCKED
+        incr locked
+      }
+    }
+  }
+}
+puts "route: $locked clock tree cells locked"
+
+# Setup is repaired twice. The first repair goes by the worst ends, the
+# partitions' scan outputs, whose budget is met in the partition's own
+# flow; they then stay out of the second, which would otherwise stop
+# short of the top's own paths. Its wider margin covers the global
+# route's optimism against extraction, about 0.15 ns on the merge paths.
+set partition_scan_outputs [get_ports [lmap chain $partition_chains {string cat scan_out\[ $chain \]}]]
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
+set_false_path -setup -to $partition_scan_outputs
+repair_timing -setup -setup_margin $route_setup_margin
+unset_path_exceptions -setup -to $partition_scan_outputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
+report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 3 \
+  > $build/reports/route_global_setup.txt
 
 repair_antennas sg13g2_antennanp -ratio_margin 10
 global_connect
@@ -126,8 +155,11 @@ check_placement
 # ----------------------------------------------------------------
 # Fill and detailed route
 # ----------------------------------------------------------------
-# Fillers without decaps, placed before detailed routing
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+# Decaps take the free row space before fillers do, widest first. They
+# add Activ, which the chip's density rule lacks, and charge the supply
+# near the cells. Placed ahead of detailed routing, they keep Metal1
+# clean (M1.b); only gaps under four sites get fillers.
+filler_placement {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 detailed_route -output_drc $build/reports/route_drc.rpt \
   -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer

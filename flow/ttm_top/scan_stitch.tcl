@@ -95,6 +95,80 @@ foreach flop $flops {
 }
 
 # ----------------------------------------------------------------
+# Registers that may end a chain
+# ----------------------------------------------------------------
+# scan_out must be known once the reset is released, in every mode, so a
+# chain ends on a register that the reset sets to a known value: one
+# whose reset or set pin traces back through logic to the last stage of a
+# reset synchronizer on the chain's own clock. For a link chain that is
+# the link's synchronized reset. Registers without a reset have these
+# pins tied off (the capture and FIFO registers, for example), and a
+# synchronizer's first stage may be metastable, so neither ends a chain.
+
+set register_names {}
+foreach register [all_registers -cells] {
+  dict set register_names [[sta::sta_to_db_inst $register] getName] 1
+}
+
+# Clocks of the reset synchronizers whose last stage reaches a net,
+# searched backward through logic as far as the first registers. Global
+# placement strings up to 20 repeaters on a reset net, so the search
+# goes deep.
+proc reset_clocks {net} {
+  if {[dict exists $::reset_clocks_of [$net getName]]} {
+    return [dict get $::reset_clocks_of [$net getName]]
+  }
+  set start [$net getName]
+  set clocks {}
+  set seen {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 64 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[dict exists $::register_names [$inst getName]]} {
+          if {[regexp $::reset_synchronizer_last [plain_name $inst]]} {
+            lappend clocks [lindex [clock_root [$inst findITerm CLK]] 0]
+          }
+          continue
+        }
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  set clocks [lsort -unique $clocks]
+  dict set ::reset_clocks_of $start $clocks
+  return $clocks
+}
+set reset_clocks_of {}
+
+proc may_end_chain {inst clock} {
+  if {[regexp $::synchronizer_first [plain_name $inst]]} {
+    return 0
+  }
+  foreach pin {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && $clock in [reset_clocks [$iterm getNet]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# ----------------------------------------------------------------
 # Order within a chain
 # ----------------------------------------------------------------
 
@@ -126,7 +200,7 @@ proc distance {flop x y} {
   return [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
 }
 
-proc chain_order {flops scan_out_pad} {
+proc chain_order {flops clock scan_out_pad} {
   set keyed {}
   foreach flop $flops {
     set gx [expr {min($::grid - 1, int([lindex $flop 1] / $::cell_um))}]
@@ -149,19 +223,23 @@ proc chain_order {flops scan_out_pad} {
   set rest  [lmap flop $order {expr {[lindex $flop 4] ? [continue] : $flop}}]
   set order [concat $first $rest]
 
-  # A synchronizer's first stage may be metastable, so it never drives
-  # the scan output: the last other register moves to the end.
-  set last [lindex $order end 0]
-  if {[regexp $::synchronizer_first [$last getName]]} {
-    for {set index [expr {[llength $order] - 2}]} {$index >= 0} {incr index -1} {
-      if {![regexp $::synchronizer_first [[lindex $order $index 0] getName]]} {
-        set moved [lindex $order $index]
-        set order [lreplace $order $index $index]
-        lappend order $moved
-        break
-      }
+  # The end register comes from the last clock edge group, so the order
+  # above holds, and is the one nearest the scan output pad among those
+  # that may end a chain.
+  set group [expr {[llength $rest] ? $rest : $first}]
+  set end ""
+  foreach flop $group {
+    if {[may_end_chain [lindex $flop 0] $clock]
+        && ($end eq "" || [distance $flop $px $py] < [distance $end $px $py])} {
+      set end $flop
     }
   }
+  if {$end eq ""} {
+    error "no register on $clock may end its scan chain"
+  }
+  set index [lsearch -exact $order $end]
+  set order [lreplace $order $index $index]
+  lappend order $end
   return [lmap flop $order {lindex $flop 0}]
 }
 
@@ -186,7 +264,7 @@ foreach {chain clock} $chain_roots {
   }
   set in_pad  [pad_of "scan_in\[$chain\]"]
   set out_pad [pad_of "scan_out\[$chain\]"]
-  set chain_cells($chain) [chain_order $members($chain) $out_pad]
+  set chain_cells($chain) [chain_order $members($chain) $clock $out_pad]
 
   set previous [[$in_pad findITerm p2c] getNet]
   foreach inst $chain_cells($chain) {

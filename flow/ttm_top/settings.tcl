@@ -69,6 +69,11 @@ proc full_names {objects} {
   lmap object $objects { get_full_name $object }
 }
 
+# An instance's name as in the netlist, without the database's escapes
+proc plain_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
 set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_IOPad*}
 
 # ----------------------------------------------------------------
@@ -83,6 +88,7 @@ set scan_twins {
 
 # Chains of the top's own registers, by the pad that clocks them.
 # Chains 0 to 3 run through the partitions and are wired in the RTL.
+set partition_chains {0 1 2 3}
 set chain_roots {
   4  core_clk
   5  core_clk
@@ -95,6 +101,20 @@ set chain_roots {
 
 # First stages of the synchronizers, which may not drive a scan output
 set synchronizer_first {\.stage1(\$|\[|$)}
+
+# Last stages of the reset synchronizers, whose outputs reset each domain
+set reset_synchronizer_last \
+  {^(u_reset_ctrl\.(gen_[a-z]+\[[0-9]\]\.)?u_(core|core_side|fe|beam|out)_sync|u_rec_reset)\.stage2(\$|\[|$)}
+
+# ----------------------------------------------------------------
+# Input lanes
+# ----------------------------------------------------------------
+# Evening and matching cells of every lane, and the matching cells of
+# one link (its number is the first group)
+set lane_delay_cells {^g_link\[[0-3]\]\.u_link_rx\.gen_lane\[[0-8]\]\.u_(even|match)\.}
+set lane_match_cells {^g_link\[([0-3])\]\.u_link_rx\.gen_lane\[[0-8]\]\.u_match\.}
+# Kinds that a link's matching cells may take
+set match_masters {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # ----------------------------------------------------------------
 # Placement
@@ -114,8 +134,17 @@ set clock_max_slew  0.20
 set clock_max_skew  0.30
 set setup_margin    0.05
 set hold_margin     0.05
+# Setup margin of the repair at global route, which reads the top's
+# longest paths about 0.15 ns better than extraction does
+set route_setup_margin 0.20
 
-# Cells of the output ways, chosen to centre the output window after
-# routing, as the run record of the output window gives
+# Cells of the output ways. The register kind centred the window after
+# routing, as the run record of the output window gives. The pad drivers
+# and out_fclk's delay cell take one of these kinds once the tree is
+# built, whichever centres the window.
 set output_register sg13g2_sdfrbpq_2
 set pad_driver      sg13g2_buf_8
+set pad_drivers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set forward_delays  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Output pins switch within this much of the out_fclk edge at the pins
+set output_window   1.0
