@@ -29,10 +29,11 @@ die = pya.Box(*[um(float(value) / units) for value in corners.groups()])
 # Density fill
 # ----------------------------------------------------------------
 # The kit's density rules ask for Activ, GatPoly and Metal1 to Metal5
-# over 35% (GatPoly 15%) of the chip. Fill goes on each layer's filler
-# datatype, in tiles of 400 um, as plain shapes of the top cell. Activ
-# and GatPoly fill stays 1.6 um clear of every cell's outline, so no
-# device layer lies over a cell and the wells inside stay 1.1 um away.
+# over 35% of the chip, GatPoly over 15% and TopMetal1 over 25%. Fill
+# goes on each layer's filler datatype, in tiles of 400 um, as plain
+# shapes of the top cell. Activ and GatPoly fill stays 1.6 um clear of
+# every cell's outline, so no device layer lies over a cell and the
+# wells inside stay 1.1 um away.
 # Metal fill keeps 0.6 um from the metal drawn in the cells and wires
 # below it (0.42 um asked, and wide lines ask 0.6 um), and stays off the
 # SRAMs. Nothing is filled within 60 um of the die edge, where the seal
@@ -53,7 +54,13 @@ for name, number, bar in [("Metal1", 8, (5.0, 2.0)), ("Metal2", 10, (2.0, 5.0)),
     passes += [(name, number, (5.0, 5.0), 1.0, 0.6),
                (f"{name}_bar", number, bar, 1.0, 0.6),
                (f"{name}_dot", number, (1.0, 1.0), 0.4, 0.45)]
-layers = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67}
+
+# TopMetal1 must cover 25% of the die, and the partitions' stripes and
+# the top's straps give only a few percent. Its fill takes the kit's
+# 5 x 10 um boxes, 3 um apart and 3 um from drawn TopMetal1.
+passes += [("TopMetal1", 126, (5.0, 10.0), 3.0, 3.0)]
+layers = {"Activ": 1, "GatPoly": 5, "Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+          "TopMetal1": 126}
 
 # Outlines of all placed cells, the keep-out of the device layers
 outlines = pya.Region()
