@@ -51,12 +51,12 @@ R7     A prefetch read reaches a two-entry buffer    medium    Three prefetch en
        channel gives 2/3 record per cycle, and in              as a bound.                                   tb_beam_tree
        the gaps it shows the beam bound while a
        smaller word is in flight.
-R8     The input pad passes a rising edge 0.55 ns    high      Each lane holds back its rising edge after    check-pin-margins on the      open
+R8     The input pad passes a rising edge 0.55 ns    high      Each lane holds back its rising edge after    check-pin-margins on the      closed
        sooner than a falling one at slow, so two               the pad by a gate and matched delay, the      routed top, both corners
        lanes switching opposite ways differ by                 capture registers of a link are balanced to
        about 1.1 ns with capture skew, against 0.6             about 0.1 ns, and the report gives each edge
        ns.                                                     per lane and corner.
-R9     At slow, rising data at 10 pF lands 1.1 to    high      out_fclk is delayed before its pad by cells   check-pin-margins, sign-off   open
+R9     At slow, rising data at 10 pF lands 1.1 to    high      out_fclk is delayed before its pad by cells   check-pin-margins, sign-off   closed
        1.2 ns after out_fclk, outside the plus or              matching a register's clock-to-output, and    output budgets
        minus 1.0 ns window.                                    each output register sits at its pad on a
                                                                balanced rec_clk branch.
@@ -104,6 +104,8 @@ The bench runs also include +test=workload, which measures the output
 and input rates of the Pokhara-TTM specification, section 11.1. A row is
 closed when its covering runs pass. The bench runs passed in sign-off's
 bench check at commit 755bb8d (run top_bench5), and the models in
-make model after the port register was added. R8 and R9 stay open until
-the pin margin report passes on the routed top at both corners; its
-last figures are in the README.
+make model after the port register was added. R8 and R9 closed when the
+pin margin report (make check-pin-margins) passed on the routed top of
+commit 999d602 at both corners: every lane within 0.25 ns of its clock
+at slow (limit 0.8 ns), each link's spread within 0.19 ns (limit
+0.6 ns), and every output pin inside the window by at least 0.108 ns.

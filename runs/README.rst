@@ -26,6 +26,9 @@ top, first placement       b89d875   place        -3.12       -51.2     +0.228  
 top, registered ports      6c03090   place        -1.30       --        --         0         --          --
 top, routed (flow)         407c3da   route        -0.153      -0.294    +0.041     0         0 router    34,650 cells
 top, flat timing           407c3da   route        -0.431      -1.046    +0.041     0         --          --
+top, first whole sign-off  e360e36   sign-off     -0.120      -0.207    --         0         stopped     --
+beam, decaps, chain end    aa8239c   sign-off     +0.307      0         +0.086     0         0 (deck)    317,772, core 1,722,270
+top, lanes kept, decaps    999d602   route, flat  +0.058      0         +0.079     0         0 router    --
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
@@ -42,4 +45,26 @@ words into the shot unit, each crossing the die without a register. With
 a register stage on each (6c03090) those paths gained 1.6 to 1.9 ns. The
 routed top still misses by 0.15 ns in the flow and 0.43 ns in the flat
 timing check, which reads each partition through its routed netlist and
-parasitics. The whole sign-off run of the top has not been made.
+parasitics.
+
+The first whole top run (ttm_top_full1, on the layout of commit
+e360e36) found a seal ring drawn with its length and width swapped,
+which crossed the east pads and shorted VDD, VSS and IOVDD (LVS) and
+caused most of its DRC markers; every port with two pins (pad and bond
+pad), on which the router's checker stopped (DRT-0302); 5,013 crossings
+with no entry; link scan budgets 0.02 to 0.06 ns off the mean clock;
+a bond pad without Liberty or model; and a setup miss of 0.12 ns on a
+top merge path. Its density deck failed TopMetal1 (TM1.c) and, on the
+inflated outline, Activ and GatPoly. The run was stopped in its extra
+DRC rules after 100 minutes, since the seal ring had spoiled them. Each
+cause was fixed in commits cc3cdc6 to c4d202a.
+
+The partition's second whole run (ttm_beam_full4) passed all 28 checks,
+mutants included, with decaps in its rows and halos (Activ 40.34%) and
+its chain ending on a reset register. At the top, repair had removed the
+36 lane evening cells; kept and matched (999d602), every lane lies
+within 0.25 ns of its clock at slow, and flat timing passes in both
+modes at both corners (core_clk +0.104 ns, out_fclk +0.058 ns at slow,
+hold +0.079 ns at fast). The records in runs/ttm_top give the
+details. runs/ttm_beam/signoff_excerpt.txt holds the verdict lines of
+the partition's run, the log with its notes left out.
