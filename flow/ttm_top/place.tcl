@@ -197,9 +197,10 @@ detailed_placement
 # Repeaters for the long nets land over the partitions at first, and the
 # second legalization moves them to the nearest rows. scan_en is held by
 # case analysis in this mode, yet it reaches every flip-flop and needs
-# its tree.
+# its tree. Sign-off extracts 12% more capacitance at the slow corner
+# than the flow's estimate, so slew and load keep a 20% margin.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin $design_margin -cap_margin $design_margin
 detailed_placement
 check_placement
 

@@ -137,6 +137,7 @@ puts "route: $locked clock tree cells locked"
 set partition_scan_outputs [get_ports [lmap chain $partition_chains {string cat scan_out\[ $chain \]}]]
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 set_false_path -setup -to $partition_scan_outputs
 repair_timing -setup -setup_margin $route_setup_margin

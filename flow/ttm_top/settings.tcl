@@ -137,6 +137,8 @@ set hold_margin     0.05
 # Setup margin of the repair at global route, which reads the top's
 # longest paths about 0.15 ns better than extraction does
 set route_setup_margin 0.20
+# Slew and load margin of design repair, in percent
+set design_margin 20
 
 # Cells of the output ways. The register kind centred the window after
 # routing, as the run record of the output window gives. The pad drivers
