@@ -47,13 +47,14 @@ inner = die.enlarged(-um(60.0), -um(60.0))
 # the rules allow, then 5 x 2 um bars, then 1 um squares between the
 # partitions' wires, where windows of 800 um would stay under 25%. The
 # squares run beside no wire for over 1 um, so the wide-line spacing
-# does not bind them and 0.45 um keeps them off the drawn metal.
+# does not bind them and 0.45 um keeps them off the drawn metal and
+# apart, where the kit asks 0.42 um between fill shapes.
 passes = [("Activ", 1, (3.4, 3.4), 1.6, 1.6), ("GatPoly", 5, (5.0, 1.4), 3.6, 1.6)]
 for name, number, bar in [("Metal1", 8, (5.0, 2.0)), ("Metal2", 10, (2.0, 5.0)), ("Metal3", 30, (5.0, 2.0)),
                           ("Metal4", 50, (2.0, 5.0)), ("Metal5", 67, (5.0, 2.0))]:
     passes += [(name, number, (5.0, 5.0), 1.0, 0.6),
                (f"{name}_bar", number, bar, 1.0, 0.6),
-               (f"{name}_dot", number, (1.0, 1.0), 0.4, 0.45)]
+               (f"{name}_dot", number, (1.0, 1.0), 0.45, 0.45)]
 
 # TopMetal1 must cover 25% of the die, and the partitions' stripes and
 # the top's straps give only a few percent. Its fill takes the kit's
