@@ -29,6 +29,8 @@ top, flat timing           407c3da   route        -0.431      -1.046    +0.041  
 top, first whole sign-off  e360e36   sign-off     -0.120      -0.207    --         0         stopped     --
 beam, decaps, chain end    aa8239c   sign-off     +0.307      0         +0.086     0         0 (deck)    317,772, core 1,722,270
 top, lanes kept, decaps    999d602   route, flat  +0.058      0         +0.079     0         0 router    --
+top, second whole run      c4d202a   sign-off     +0.071      0         +0.059     0         fill only   704,105, core 9,051,070
+top, slew margin, fill     9017df1   sign-off     +0.033      0         +0.075     0         --          timing group only
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
@@ -68,3 +70,13 @@ modes at both corners (core_clk +0.104 ns, out_fclk +0.058 ns at slow,
 hold +0.079 ns at fast). The records in runs/ttm_top give the
 details. runs/ttm_beam/signoff_excerpt.txt holds the verdict lines of
 the partition's run, the log with its notes left out.
+
+The top's second whole run (ttm_top_full2, layout of c4d202a) passed 28
+checks, LVS and the front-end, well and density decks among them, and
+failed electrical (three slew pins on one long reset-control net, which
+the flow's estimate read within the limit) and drc (fill squares 0.40 um
+apart, record "Metal fill spacing and TopMetal1"). runs/ttm_top/
+signoff_excerpt.txt holds its verdict lines and failures. A 20% slew and
+load margin in design repair (fdace22) and fill 0.45 um apart (9017df1)
+fix both; on that layout the timing group passes (top_final_timing) and
+so do the own checks, but no whole run was made on it.
