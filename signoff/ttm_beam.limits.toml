@@ -34,6 +34,13 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
+# ------------------------------------------------------------------
+# Outline at RTL freeze: 1452.96 x 1194.48 um, 56% placed
+# ------------------------------------------------------------------
+[[goal]]
+figure = "die_area_um2"
+max = 1736000
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"

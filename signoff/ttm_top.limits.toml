@@ -99,6 +99,11 @@ min = 24.9
 figure = "bench_input_mhits_per_s"
 min = 99.0
 
+# Die at RTL freeze: 3966 x 3589 um with pad ring and seal ring
+[[goal]]
+figure = "die_area_um2"
+max = 14234000
+
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
