@@ -163,6 +163,8 @@ equiv-beam: $(BEAM)/place.odb
 # ----------------------------------------------------------------
 -include flow/ttm_top/top.mk
 -include scripts/checks.mk
+-include scripts/handoff.mk
+-include scripts/units.mk
 
 # ----------------------------------------------------------------
 # Continuous integration
@@ -193,13 +195,20 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # Every level from its sources to GDS, one whole sign-off run at a
 # time, then the project's own checks. The levels run in order, since
 # the top reads the beam's views and its sign-off reads the beam's run.
+# Every step runs even after one fails, so that one run shows every
+# miss, and the target fails at the end. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	$(MAKE) gds-beam abstract-beam
-	$(SIGNOFF) run signoff/ttm_beam.toml -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam
-	$(MAKE) gds-top
-	$(SIGNOFF) run signoff/ttm_top.toml -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top
-	$(MAKE) -k checks
+	@status=0; \
+	$(MAKE) gds-beam abstract-beam || status=1; \
+	$(SIGNOFF) run signoff/ttm_beam.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam || status=1; \
+	$(MAKE) gds-top || status=1; \
+	$(SIGNOFF) run signoff/ttm_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \
+	exit $$status
 
 # ----------------------------------------------------------------
 # Pictures

@@ -9,10 +9,10 @@ CHECK_MODES    := func shift
 CHECK_SECONDS  ?= 1800
 
 .PHONY: checks check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
-	check-tm2-spacing check-fill-space check-clock-slew check-scan-shift check-x-reset checks-faults
+	check-tm2-spacing check-clock-slew check-scan-shift check-x-reset checks-faults
 
 checks: check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
-	check-tm2-spacing check-fill-space check-clock-slew check-scan-shift check-x-reset
+	check-tm2-spacing check-clock-slew check-scan-shift check-x-reset
 
 # ----------------------------------------------------------------
 # Inputs
@@ -142,14 +142,6 @@ CHECK_TM2_LAYOUT = --def $(TOP_PLACED_DEF) $(foreach lef,$(CHECK_TM2_LEFS),--lef
 else
 CHECK_TM2_LAYOUT = --gds $(TOP_FINAL_GDS)
 endif
-# Metal fill of the final GDS, each layer's shapes apart by the kit's
-# fill space
-check-fill-space:
-	@mkdir -p $(CHECKS)
-	@timeout $(CHECK_SECONDS) python3 scripts/check_fill_space.py $(TOP_FINAL_GDS) --top ttm_top \
-		> $(CHECKS)/fill_space.log 2>&1; \
-		status=$$?; cat $(CHECKS)/fill_space.log; exit $$status
-
 check-tm2-spacing:
 	@mkdir -p $(CHECKS)
 	@timeout $(CHECK_SECONDS) python3 scripts/check_tm2_spacing.py $(CHECK_TM2_LAYOUT) --top ttm_top \

@@ -29,7 +29,10 @@ flow it finds none. The fill step's own figures for the new GDS are
 37.55% Activ, 17.95% GatPoly, 36.54% TopMetal1 over the die, and at
 least 25.32% Metal in every 800 um window (Metal2, limit 25%).
 
-The table gives the pairs closer than 0.42 um on each layer.
+The table gives the pairs closer than 0.42 um on each layer. The
+check-fill-space target has since been removed, because it repeated a
+rule that sign-off's drc decides; fill spacing is judged by that check
+on the final GDS alone.
 
 =========  ======================  ======================
 Layer      c4d202a                 9017df1
