@@ -27,6 +27,10 @@ module ttm_tb;
   localparam real EVENT_BEFORE_NS = 500.0;
   localparam real EVENT_AFTER_NS  = 400.0;
 
+  // a record leaves the top root at most this long before the recorder sees it,
+  // and a laser fire opens its group in the chip within it
+  localparam real ROOT_TO_PIN_NS = 1800.0;
+
   // ------------------------------------------------------------
   // Pins
   // ------------------------------------------------------------
@@ -195,6 +199,10 @@ module ttm_tb;
   int          unmatched_records = 0;
   int          unordered_records = 0;
   bit          records_ignored;
+  longint      stale_possible;
+  longint      stale_certain;
+  longint      order_crossings;
+  realtime     group_time[int unsigned];
   realtime     seen_times[$];
 
   function automatic longint records_between(realtime from, realtime to);
@@ -213,6 +221,18 @@ module ttm_tb;
         outgate_seen[b][c] = 0;
       end
     records_total = 0;
+    stale_possible = 0;
+    stale_certain = 0;
+    order_crossings = 0;
+  endfunction
+
+  // The model's shot number at an earlier time
+  function automatic longint group_at(realtime when);
+    int unsigned group;
+    group = model.group;
+    while (group > 0 && group_time.exists(group) && group_time[group] > when)
+      group--;
+    return longint'(group);
   endfunction
 
   function void forget_order();
@@ -256,6 +276,12 @@ module ttm_tb;
     if (longint'(model.group) - longint'(record_shot(record)) > age_seen_max)
       age_seen_max = longint'(model.group) - longint'(record_shot(record));
 
+    // stale at the top root: surely if it was already stale before the path to the pins
+    if (longint'(model.group) - longint'(record_shot(record)) > STALE_AGE)
+      stale_possible++;
+    if (group_at(seen - ROOT_TO_PIN_NS) - longint'(record_shot(record)) > STALE_AGE)
+      stale_certain++;
+
     if (latency_limit_ns > 0.0 && frontend[b].hit_time.exists(hit)) begin
       real latency;
       latency = seen - frontend[b].hit_time[hit];
@@ -276,6 +302,8 @@ module ttm_tb;
     last_record[b] = record;
     have_last[b] = 1;
     if (beam_mask[b]) begin
+      if (have_ordered && record_beam(last_ordered) != b)
+        order_crossings++;
       if (have_ordered && record_before(record, last_ordered)) begin
         unordered_records++;
         if (unordered_records <= 5)
@@ -513,6 +541,7 @@ module ttm_tb;
       end
       frontend[n].fire_queue.push_back(group);
     end
+    group_time[group] = $realtime;
     last_fire = $realtime;
     fires++;
     fired = 1;
@@ -939,6 +968,7 @@ module ttm_tb;
       "model_cases": test_model_cases();
       "epochs":      test_epochs();
       "registers":   test_registers();
+      "dead_link":   test_dead_link();
       default:    report_error($sformatf("unknown test %s", test_name));
     endcase
     finish();

@@ -1352,3 +1352,109 @@
           report_error($sformatf("beam %0d channel %0d: %0d records, %0d out of gate: both kinds are needed",
                                  b, c, records_seen[b][c], outgate_seen[b][c]));
   endtask
+
+  // ------------------------------------------------------------
+  // dead_link: a link stops while its beam stays in BEAM_MASK
+  // ------------------------------------------------------------
+  localparam real DEAD_SPACING_NS = 600.0;
+
+  // Fires in traffic, with records of different beams following each other
+  task automatic run_fires(longint count, string name);
+    longint crossings;
+    crossings = order_crossings;
+    wait_fires(count);
+    if (order_crossings == crossings)
+      report_error($sformatf("%s: no record followed one of another beam", name));
+  endtask
+
+  // A front end that stops sending, markers included, or starts again. The
+  // change waits for the last group window to close, so that the model and
+  // the chip agree on whether the link missed it.
+  task automatic link_cable(int n, bit connected);
+    fire_hold++;
+    while ($realtime < last_fire + real'(window_cycles) * core_period + 800.0)
+      #(50.0);
+    frontend[n].active = connected;
+    frontend[n].skip_markers = connected ? 0 : 32'h4000_0000;
+    fire_hold--;
+  endtask
+
+  task automatic test_dead_link();
+    ttm_random      rng;
+    chip_counters_t counters;
+    int             pulled;
+    int             disabled;
+    longint         fires_from;
+    longint         missed;
+    longint         stale_from;
+    longint         possible_from;
+    longint         age_before;
+
+    rng = new(seed * 7 + 14);
+    setup_all(rng, 20, 2, 65536, 4'b0010, 100000, 1023);
+    pulled = rng.range(0, 3);
+    disabled = (pulled + rng.range(1, 3)) % 4;
+    for (int n = 0; n < 4; n++)
+      frontend[n].hit_percent = 5;
+    traffic(1);
+    start_laser(DEAD_SPACING_NS);
+    latency_limit_ns = 4.0 * DEAD_SPACING_NS + 2000.0;
+    run_fires(20, "all links");
+
+    // Cable pulled with LINK_EN set: every window closes without the
+    // link's marker, the beam waits for one and its bound follows the shot.
+    #(real'(rng.range(0, int'(DEAD_SPACING_NS) - 1)));
+    link_cable(pulled, 0);
+    fires_from = fires;
+    run_fires(160, $sformatf("link %0d pulled", pulled));
+    missed = fires - fires_from;
+    link_cable(pulled, 1);
+    $display("dead_link: link %0d pulled for %0d fires, largest latency %0.0f ns", pulled, missed,
+             latency_max_ns);
+    run_fires(20, "link back");
+
+    // LINK_EN cleared on a live link with its beam left in BEAM_MASK: the
+    // beam keeps the bound of its last word, held at 64 shots behind after
+    // two epoch changes, and the other beams' records leave as they turn stale.
+    // Until the bound has aged, records wait up to the top's limit of 120 shots.
+    latency_limit_ns = 121.0 * DEAD_SPACING_NS + 2000.0;
+    stale_from = stale_certain;
+    possible_from = stale_possible;
+    age_before = age_seen_max;
+    age_seen_max = 0;
+    set_link_enable(4'hF & ~(4'h1 << disabled));
+    link_cable(disabled, 0);
+    run_fires(140, $sformatf("link %0d off", disabled));
+    // 68 shots, and the SPI frame that enables the link again, during which the laser waits
+    latency_limit_ns = 68.0 * DEAD_SPACING_NS + 8000.0;
+    run_fires(80, $sformatf("link %0d off, bound aged", disabled));
+    $display("dead_link: link %0d off for 220 fires, %0d to %0d stale releases, largest age at the pins %0d",
+             disabled, stale_certain - stale_from, stale_possible - possible_from, age_seen_max);
+    if (stale_certain == stale_from || age_seen_max <= STALE_AGE)
+      report_error("dead_link: no record was held until stale behind the silent beam's bound");
+    if (age_before > age_seen_max)
+      age_seen_max = age_before;
+
+    // link enabled again: the top resynchronises the beam, which waits for a marker
+    set_link_enable(4'hF);
+    model.marker_missed(disabled);
+    link_cable(disabled, 1);
+    run_fires(30, "all links again");
+    latency_limit_ns = 0.0;
+    quiesce();
+
+    read_counters(counters, READ_DROPS | READ_EXTRAS);
+    void'(check_accounting(counters, zero_counters()));
+    $display("dead_link: TOP_STALE %0d (%0d to %0d expected), TOP_DISCARD %0d, CNT_DISCARD %0d %0d %0d %0d, MISSED_GROUP %0d %0d %0d %0d",
+             counters.top_stale, stale_certain, stale_possible, counters.top_discard, counters.beam[0].discard,
+             counters.beam[1].discard, counters.beam[2].discard, counters.beam[3].discard, counters.missed_group[0],
+             counters.missed_group[1], counters.missed_group[2], counters.missed_group[3]);
+    check_range("TOP_STALE", counters.top_stale, stale_certain, stale_possible);
+    for (int n = 0; n < 4; n++)
+      if (n == pulled)
+        check_range($sformatf("MISSED_GROUP[%0d]", n), counters.missed_group[n], missed - 2, missed + 1);
+      else
+        check_range($sformatf("MISSED_GROUP[%0d]", n), counters.missed_group[n], 0, 0);
+    if (counters.beam[pulled].resync == 0)
+      report_error($sformatf("beam %0d took no resynchronisation word while its link was pulled", pulled));
+  endtask
