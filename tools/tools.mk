@@ -12,6 +12,8 @@ CELL_LIB := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 # $(call synthesize,TOP,FILE_LIST,SDC,OUT_DIR,MACRO_LIBS)
 SYNTH := gatesyn
 synthesize = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5)
+# The same with every module kept, for the cell count by unit
+synthesize_units = $(SYNTH) tools/synth_units.tcl $(1) $(2) $(3) $(4) $(THREADS) $(5)
 
 # Reference for the equivalence check, without the scan outputs
 # $(call reference,TOP,FILE_LIST,OUT,REMOVED_PORTS,MACRO_LIBS)
