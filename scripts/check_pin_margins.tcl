@@ -8,6 +8,9 @@ source scripts/check_common.tcl
 set mismatch_limit 0.8
 set spread_limit   0.6
 set window_limit   1.0
+# Window that the lanes' input delays leave either side of the falling
+# edge; a lane's setup and hold slack is its margin within it
+set lane_window    1.8
 
 set corner [corner_name]
 read_flat_chip $corner func
@@ -107,11 +110,12 @@ foreach port $outputs {
 # for rising and for falling data. The derates belong to the slack above.
 unset_timing_derate
 
-proc lane_mismatch {port edge} {
+# One value for each capture register that the lane reaches
+proc lane_mismatches {port edge} {
   set link [string index [regsub {^fe_(lane|valid)} $port ""] 0]
   set clock_pad [pad_pin_of_port fe_clk$link]
   set data_pad [get_full_name [pad_pin_of_port $port]]
-  set worst ""
+  set values {}
   foreach end [lane_paths $port max $edge] {
     set points [get_property $end points]
     set start ""
@@ -126,12 +130,60 @@ proc lane_mismatch {port edge} {
     set data [expr {[get_property [lindex $points end] arrival] - $start}]
     set clock_pin [get_pins -of_objects [get_property [$end pin] instance] -filter "is_register_clock == 1"]
     set clock [expr {[get_property $clock_pin arrival_max_rise] - [get_property $clock_pad arrival_max_fall]}]
-    set mismatch [expr {$data - $clock}]
-    if {$worst eq "" || abs($mismatch) > abs($worst)} {
-      set worst $mismatch
+    lappend values [expr {$data - $clock}]
+  }
+  return $values
+}
+
+proc farthest {values} {
+  set worst ""
+  foreach value $values {
+    if {$worst eq "" || abs($value) > abs($worst)} {
+      set worst $value
     }
   }
   return $worst
+}
+
+# ----------------------------------------------------------------
+# Margin table
+# ----------------------------------------------------------------
+
+# One line for each pin or link: its figures, and the worst of its
+# margins with that figure's name and limit. The table goes to CHECK_OUT
+# where that is set, beside the logs.
+set table_lines {}
+proc table_row {pin kind figures margins} {
+  set worst ""
+  foreach {name limit margin} $margins {
+    if {$worst eq "" || $margin < [lindex $worst 2]} {
+      set worst [list $name $limit $margin]
+    }
+  }
+  lassign $worst name limit margin
+  set cells [list $::corner $pin $kind]
+  foreach figure $figures {
+    if {$figure ne ""} {
+      set figure [format %.4f $figure]
+    }
+    lappend cells $figure
+  }
+  lappend cells $name [format %.1f $limit] [format %.4f $margin] [expr {$margin >= 0.0 ? "pass" : "fail"}]
+  lappend ::table_lines [join $cells ,]
+}
+
+proc write_table {} {
+  if {![info exists ::env(CHECK_OUT)] || $::env(CHECK_OUT) eq ""} {
+    return
+  }
+  file mkdir $::env(CHECK_OUT)
+  set file [file join $::env(CHECK_OUT) pin_margins_$::corner.csv]
+  set channel [open $file.part w]
+  puts $channel "corner,pin,kind,setup_ns,hold_ns,rise_min_ns,rise_max_ns,fall_min_ns,fall_max_ns,spread_ns,worst,limit_ns,margin_ns,verdict"
+  puts $channel [join $::table_lines "\n"]
+  close $channel
+  file rename -force $file.part $file
+  puts "table:     $file"
 }
 
 # ----------------------------------------------------------------
@@ -147,17 +199,28 @@ rule
 foreach link {0 1 2 3} {
   set values {}
   foreach port [lanes_of_link $link] {
-    set rise [lane_mismatch $port rise]
-    set fall [lane_mismatch $port fall]
+    set rise_values [lane_mismatches $port rise]
+    set fall_values [lane_mismatches $port fall]
+    set rise [farthest $rise_values]
+    set fall [farthest $fall_values]
     lappend values $rise $fall
     set margin [expr {$mismatch_limit - max(abs($rise), abs($fall))}]
     lassign $slacks($port) setup hold
     row "%-13s %+9.3f %+9.3f %9.3f %9.3f %9.3f  %s" $port $rise $fall $margin $setup $hold \
       [judge [expr {$margin >= 0.0}]]
+    set ranges {}
+    foreach edge_values [list $rise_values $fall_values] {
+      lappend ranges [tcl::mathfunc::min {*}$edge_values] [tcl::mathfunc::max {*}$edge_values]
+    }
+    table_row $port lane [list $setup $hold {*}$ranges ""] \
+      [list setup $lane_window $setup hold $lane_window $hold \
+        rise $mismatch_limit [expr {$mismatch_limit - abs($rise)}] \
+        fall $mismatch_limit [expr {$mismatch_limit - abs($fall)}]]
   }
   set spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
   row "%-13s %9s %9.3f %9.3f %9s %9s  %s" "link $link" spread $spread [expr {$spread_limit - $spread}] "" "" \
     [judge [expr {$spread <= $spread_limit}]]
+  table_row "link $link" link [list "" "" "" "" "" "" $spread] [list spread $spread_limit [expr {$spread_limit - $spread}]]
   rule
 }
 
@@ -179,6 +242,14 @@ foreach port $outputs {
     row "%-13s %-5s %+9.3f %+9.3f %9.3f %9.3f %9.3f  %s" $port $edge $early $late $margin $setup $hold \
       [judge [expr {$margin >= 0.0}]]
   }
+  lassign $offsets($port,rise) rise_early rise_late
+  lassign $offsets($port,fall) fall_early fall_late
+  table_row $port output [list "" "" $rise_early $rise_late $fall_early $fall_late ""] \
+    [list "rise early" $window_limit [expr {$window_limit + $rise_early}] \
+      "rise late" $window_limit [expr {$window_limit - $rise_late}] \
+      "fall early" $window_limit [expr {$window_limit + $fall_early}] \
+      "fall late" $window_limit [expr {$window_limit - $fall_late}]]
 }
 puts "out_fclk rising at its pin: early [format %.3f $fclk_early] ns, late [format %.3f $fclk_late] ns after the rec_clk edge"
+write_table
 finish "pin margins, corner $corner"
