@@ -9,7 +9,8 @@ Pokhara-TTM design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each fault that they could show with a
 failing case was fixed in the plan. Rows R1 to R11 are the findings of
-that review, and rows S1 to S5 the cases of a second review. The table
+that review, rows S1 to S5 the cases of a second review, and rows C1
+to C6 the findings of a review of the built design. The table
 gives, for each, the failing case, its severity, the fix, the bench runs,
 models or layout runs that cover it, and its status.
 
@@ -98,6 +99,28 @@ S5     Nothing stops words entering a beam whose     medium    A disabled beam d
        new records merge without a bound, out of               once the pipeline is empty, STATUS.drained
        order.                                                  then rises, and re-enabling waits for a
                                                                marker.
+C1     A beam whose link stops while its bit stays   high      A node takes the stale flag of a key that it  +test=dead_link (fails on     closed
+       in BEAM_MASK holds the other beams' records             buffers or holds as its bound from the key's  the RTL before the fix, 28
+       until they turn stale. A buffered record's              shot byte and the present shot, so that       records out of order;
+       stale flag rises one cycle after the shot               every flag compared lags the shot by one      passes after it), model
+       change and a node bound's two, so in that               cycle (rtl/merge/ttm_merge_node.sv, after     node_loop
+       cycle a record of shot s-64 leaves the top              the RTL freeze). The interface
+       root ahead of a smaller one of another beam.            specification, section 4, gives the order
+                                                               while a beam falls silent in the mask.
+C2     The fill-space script repeats the kit's       medium    The script, its target, its fault case and    sign-off drc on the final     closed
+       MnFil.b rule, which sign-off's drc decides.             its rows are removed.                         GDS (make signoff)
+C3     The partition's abstract has no antenna       medium    The flow places diodes at the partition       stricter antenna deck on the  see
+       values, so nets across its edge can break               pins. The stricter antenna deck runs on the   final chip GDS (run record    runs
+       the rule in the chip GDS while the router's             final chip GDS and its result is recorded.    "Antennas across the
+       check and sign-off's antenna check pass.                                                              partition edge")
+C4     The README's target table mixes the figures   medium    Every figure of the README, the checks'       make signoff from a clean     closed
+       of three layouts, and the checks' README                README and the run table comes from one       build, runs/signoff.csv
+       gives figures of misses since fixed.                    clean make signoff and names its commit.      recorded from it
+C5     make signoff stops at the first failing       low       Every level's sign-off and every own check    make signoff                  closed
+       level, so one run does not show every miss.             runs, and the target fails at the end.
+C6     The specification gives the plan's die and    low       Built figures stand beside the plan's, and    make synth-units              closed
+       cell counts only, and does not show where               the top's synthesized cells are counted by
+       the top lies above its estimate.                        unit (specification, section 12.1).
 =====  ============================================  ========  ============================================  ============================  ======
 
 The bench runs also include +test=workload, which measures the output

@@ -326,6 +326,24 @@ node input. At the top, where the full shot is known, a record 120 or more
 shots behind is discarded, and a bound 120 or more behind is held at 120
 behind.
 
+All stale flags compared in one cycle are taken against the same shot
+number, so a record that turns stale never passes a smaller key of the
+same shot, and the compare rule gives the order of full shot, TOF and
+in_gate for every key within 127 shots.
+
+A beam whose link falls silent while its bit stays set in BEAM_MASK
+holds the records of the other beams back by its bound. With LINK_EN
+set, each missed group resynchronises the beam, its bound follows the
+shot, and records wait no longer than usual. With LINK_EN cleared, the
+beam keeps the bound of its last word until that bound has lived
+through two epoch changes, and then holds it 64 shots behind. The other
+beams' records wait meanwhile. Those that pass two epoch changes in
+their beam or 120 shots at the top are discarded and counted
+(CNT_DISCARD, TOP_DISCARD), and the rest leave once they are stale,
+about 65 shots after their own shot. Every record that leaves keeps the
+order of full shot, TOF and in_gate across all beams in BEAM_MASK.
+Clearing the beam's bit in BEAM_MASK releases the others at once.
+
 5 Beam registers
 ================
 

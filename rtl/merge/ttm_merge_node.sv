@@ -92,12 +92,32 @@ module ttm_merge_node #(
   logic [31:0]        in_key;
   logic [PAYLOAD-1:0] in_payload;
   logic [1:0]         in_tag;
-  logic               in_stale;
 
   assign in_key     = take_a ? a_key : b_key;
   assign in_payload = take_a ? a_payload : b_payload;
   assign in_tag     = take_a ? a_tag : b_tag;
-  assign in_stale   = take_a ? a_stale : b_stale;
+
+  // The stale flag of a key taken into the buffer or the bound is worked
+  // out again against the present shot. Carried over from the input, it
+  // would lag one cycle behind the flags of the other keys, and a record
+  // turning stale could pass a smaller key that had not turned yet.
+  // Every key compared here lies within 127 shots, where the low shot
+  // byte gives the exact age.
+  function automatic logic byte_stale(input logic [7:0] now, input logic [7:0] key_byte);
+    logic [7:0] age;
+    age        = now - key_byte;
+    byte_stale = !age[7] && (age[6:0] > 7'd64);
+  endfunction
+
+  logic a_fresh_stale;
+  logic b_fresh_stale;
+  logic in_stale;
+  logic bound_fresh_stale;
+
+  assign a_fresh_stale     = byte_stale(shot[7:0], a_key[31:24]);
+  assign b_fresh_stale     = byte_stale(shot[7:0], b_key[31:24]);
+  assign in_stale          = take_a ? a_fresh_stale : b_fresh_stale;
+  assign bound_fresh_stale = byte_stale(shot[7:0], bound_key[31:24]);
 
   // flags of a buffered entry against the current shot
   function automatic logic [1:0] next_tag(input logic [1:0] tag, input logic tick);
@@ -191,6 +211,8 @@ module ttm_merge_node #(
       bound_none  <= a_none && b_none;
       bound_key   <= in_key;
       bound_stale <= in_stale;
+    end else begin
+      bound_stale <= bound_fresh_stale;
     end
   end
 
