@@ -8,39 +8,228 @@ Pokhara-TTM integration notes
 
 Pokhara-TTM takes four 8-lane source-synchronous TDC links and sends one
 time-ordered stream of 64-bit records over a 16-lane output link, with
-SPI for control. It is a single IHP SG13G2 die of about 3.74 x 3.30 mm
-with a full pad ring. The pins, registers and transfers are specified in
-the Pokhara-TTM interface specification, and the implementation in the
-Pokhara-TTM specification.
+SPI for control. It is a single IHP SG13G2 die of 3.966 x 3.589 mm with
+its seal ring (run ttm_top_full2), with a full pad ring. The pins,
+registers and transfers are specified in the Pokhara-TTM interface
+specification, and the implementation in the Pokhara-TTM specification.
 
 
 1 Hand-off views
 ================
 
-The Makefile builds the views below for each level from its routed
-database.
+``make handoff`` builds the views of both levels from their final files
+into one folder (``build/handoff``, or the one that ``HANDOFF`` names).
+Each level has a folder of its own, the pin reports lie beside them, and
+``manifest.txt`` gives the size and SHA-256 sum of every file. Session
+logs and intermediate files are kept in ``work``, which the manifest
+leaves out. The views are listed below.
 
 =========  ===============================================  ===============================================
 View       ttm_beam                                         ttm_top
 =========  ===============================================  ===============================================
-GDS        partition layout                                 chip layout with the four partitions merged
-LEF        abstract, signal pins on the east and west       die outline with its pads
-           edges, TopMetal1 supply pins
-Liberty    timing view at the slow, typical and fast        timing view of the chip pins at the same
-           corners, func mode                               corners
-netlist    routed Verilog, scan stitched                    routed Verilog, partitions as instances
-SPEF       per corner (RC max, nominal, min)                per corner, top level only
+GDS        partition layout, copied                         chip layout with the partitions, SRAMs, pad
+                                                            ring, bond pads, seal ring and fill, copied
+LEF        abstract, signal pins on the east and west       abstract of the routed chip: die outline, a
+           edges, TopMetal1 supply pins, copied             TopMetal2 pin on a bond pad for each port,
+                                                            every metal layer blocked
+Liberty    slow, typical and fast, func mode, copied        slow, typical and fast, func mode, written
+                                                            from the routed chip
+netlist    routed Verilog, and a copy with supply pins      routed Verilog with the partitions as
+           for LVS                                          instances, and a copy with supply pins
+SPEF       slow and fast                                    slow and fast, top level only
 SDC        func and shift                                   func and shift
-reports    none                                             pin order, lane and output pin margins
+reports    none                                             pin order, pin margins
 =========  ===============================================  ===============================================
 
 The partition is hardened once and placed four times. Timing across the
 hierarchy uses the top's SPEF together with the partition's, read per
-instance.
+instance. The cells, pads and SRAMs have views of their own at every
+corner, so no view rests on a typical-only model.
+
+1.1 How the views are made
+--------------------------
+
+The GDS, the partition's LEF and Liberty files and the routed netlists
+are copies of the final files. The make target refuses a top whose
+partition views differ from those of the partition run that it hands
+off. The netlists with supply pins are written from the routed database
+of each level (``write_verilog -include_pwr_gnd``).
+
+The platform's extraction rules hold a single RC corner, so the slow and
+fast SPEF of a level carry the same nominal wires, and the corner enters
+only through the libraries. The partition's final extraction serves as
+its slow SPEF, and its fast SPEF is extracted again in a session of its
+own, which gives an identical file. The chip's SPEF files are those of
+its final extraction. No typical SPEF is handed off, since the flow
+extracts none. The chip's SPEF and Liberty leave the bond pads off the
+port nets, as its final extraction does, because their metal stack would
+load every port with about 1.6 pF.
+
+The constraints call a helper of the sign-off installation, which
+refers port budgets to the mean clock arrival at the registers. Each
+handed-off SDC is written by the timer after the project's SDC has been
+read on the routed layout, with the clock tree marked as built, clocks
+propagated and the final parasitics of the slow and fast corners loaded
+together. Every helper call then stands as a plain constraint with its
+reference pin, the register clock pin nearest the mean arrival at both
+corners, and each file begins with a banner that names its level and
+mode. The driving cells name no library, so that a file reads at any
+corner. The chip's SDC is resolved with the partitions as their Liberty
+views, as the chip's own flow reads them, so its reference pins are
+registers of the top. Each SDC is read back by a plain OpenSTA session
+at the slow and fast corners, with the kit's libraries and the handed-off
+netlist, SPEF and partition Liberty, and ``report_checks`` must run
+without an error or a warning. The pad ring's filler, corner and bond
+pad cells, which have no timing view, are the only exception.
+
+The chip's Liberty files are written from the routed chip, one corner a
+session, from the func SDC without its ``set_driving_cell`` lines, which
+name the slow library. The partitions enter through their own Liberty
+views, so the chip's Liberty rests on that abstract of the partition.
+The timer leaves out path exceptions with ``-through`` or ``-to`` from
+the model, among them the lane evening gates' false paths and the
+output lanes' multicycle paths, so the model can be tighter than the
+SDC. The chip's LEF is written from the routed chip at the slow corner.
+Each supply has one pin in it, on the bond pad that the layout names;
+the pin order lists every supply pad.
+
+1.2 Pin order view
+------------------
+
+``pin_order.csv`` and ``pin_order.rst`` list every pad of the ring from
+the final DEF, with its edge, its number along the edge, signal, pad
+cell, orientation, position and bond pad centre. Coordinates are in um
+from the die's south-west corner, the layout origin, seen from above
+with x to the east and y to the north. The position is the centre of the
+pad cell along its edge: x on the north and south edges, y on the east
+and west edges. The edges are listed as in section 3, the west edge from
+north to south, the south and north edges from west to east and the east
+edge from south to north. The orientation is the pad cell's in the DEF,
+which is N on the south edge, FW on the west, W on the east and FS on
+the north. A supply pad's signal is its supply.
+
+1.3 Pin margins
+---------------
+
+The pin margin report gives, for every input lane, every link and every
+output pin, the figure with the least margin at the slow and fast
+corners and its verdict. The pin margin check writes it on the final
+layout, as ``pin_margins.csv`` with one row per pin and corner and as
+``pin_margins.rst``. A margin is the distance from a figure to its limit
+in section 4.2 or 4.3, and a negative margin fails. The figures are
+listed below.
+
+===========  ==================================================================
+Figure       Measured
+===========  ==================================================================
+setup, hold  slack of a lane at its capture register, within the window
+             either side of the falling edge of fe_clkn
+rise, fall   clock-to-data mismatch of a lane from the pins to its capture
+             register, rising and falling data apart
+spread       largest less smallest mismatch within a link
+early, late  switching time of an output against the rising edge of out_fclk
+             at its pin, rising and falling apart
+===========  ==================================================================
+
+The check itself fails on the mismatch, the spread and the output window.
+The lanes' setup and hold slacks are judged by the flat timing check, and
+the report shows them so that it holds every margin of a pin.
+
+The table below gives each pin's least margin at both corners, from one
+hand-off run on the final layout.
+
+============  ===========  ===========  ===========  ===========  =======
+Pin           Slow figure  Slow margin  Fast figure  Fast margin  Verdict
+============  ===========  ===========  ===========  ===========  =======
+fe_lane0[0]   rise         +0.241       rise         +0.594       pass
+fe_lane0[1]   rise         +0.230       rise         +0.588       pass
+fe_lane0[2]   rise         +0.219       rise         +0.583       pass
+fe_lane0[3]   rise         +0.232       rise         +0.588       pass
+fe_lane0[4]   rise         +0.260       rise         +0.596       pass
+fe_lane0[5]   rise         +0.262       rise         +0.597       pass
+fe_lane0[6]   rise         +0.275       rise         +0.600       pass
+fe_lane0[7]   rise         +0.262       rise         +0.596       pass
+fe_valid0     rise         +0.236       rise         +0.590       pass
+link 0        spread       +0.444       spread       +0.564       pass
+fe_lane1[0]   rise         +0.621       rise         +0.743       pass
+fe_lane1[1]   rise         +0.611       rise         +0.742       pass
+fe_lane1[2]   rise         +0.634       rise         +0.750       pass
+fe_lane1[3]   rise         +0.641       rise         +0.753       pass
+fe_lane1[4]   rise         +0.638       rise         +0.751       pass
+fe_lane1[5]   rise         +0.638       rise         +0.750       pass
+fe_lane1[6]   rise         +0.640       rise         +0.753       pass
+fe_lane1[7]   rise         +0.630       rise         +0.749       pass
+fe_valid1     rise         +0.637       rise         +0.751       pass
+link 1        spread       +0.403       spread       +0.539       pass
+fe_lane2[0]   rise         +0.680       rise         +0.750       pass
+fe_lane2[1]   rise         +0.697       rise         +0.757       pass
+fe_lane2[2]   rise         +0.685       rise         +0.753       pass
+fe_lane2[3]   rise         +0.705       rise         +0.760       pass
+fe_lane2[4]   rise         +0.697       rise         +0.758       pass
+fe_lane2[5]   rise         +0.687       rise         +0.754       pass
+fe_lane2[6]   rise         +0.705       rise         +0.761       pass
+fe_lane2[7]   rise         +0.689       rise         +0.754       pass
+fe_valid2     rise         +0.700       rise         +0.759       pass
+link 2        spread       +0.418       spread       +0.544       pass
+fe_lane3[0]   rise         +0.409       rise         +0.669       pass
+fe_lane3[1]   rise         +0.385       rise         +0.660       pass
+fe_lane3[2]   rise         +0.472       rise         +0.674       pass
+fe_lane3[3]   rise         +0.468       rise         +0.673       pass
+fe_lane3[4]   rise         +0.469       rise         +0.673       pass
+fe_lane3[5]   rise         +0.458       rise         +0.669       pass
+fe_lane3[6]   rise         +0.460       rise         +0.670       pass
+fe_lane3[7]   rise         +0.455       rise         +0.668       pass
+fe_valid3     rise         +0.472       rise         +0.674       pass
+link 3        spread       +0.321       spread       +0.528       pass
+out_valid     fall early   +0.072       fall early   +0.377       pass
+out_data[0]   fall early   +0.064       fall early   +0.375       pass
+out_data[1]   fall early   +0.066       fall early   +0.375       pass
+out_data[2]   fall early   +0.068       fall early   +0.376       pass
+out_data[3]   fall early   +0.061       fall early   +0.372       pass
+out_data[4]   fall early   +0.071       fall early   +0.377       pass
+out_data[5]   fall early   +0.074       fall early   +0.378       pass
+out_data[6]   fall early   +0.081       fall early   +0.380       pass
+out_data[7]   fall early   +0.084       fall early   +0.381       pass
+out_data[8]   fall early   +0.152       fall early   +0.422       pass
+out_data[9]   fall early   +0.147       fall early   +0.420       pass
+out_data[10]  fall early   +0.152       fall early   +0.423       pass
+out_data[11]  fall early   +0.144       fall early   +0.420       pass
+out_data[12]  fall early   +0.136       fall early   +0.405       pass
+out_data[13]  fall early   +0.141       fall early   +0.407       pass
+out_data[14]  fall early   +0.144       fall early   +0.408       pass
+out_data[15]  rise late    +0.154       fall early   +0.425       pass
+============  ===========  ===========  ===========  ===========  =======
 
 
-2 Supplies
-==========
+2 Pads and supplies
+===================
+
+2.1 Pads
+--------
+
+Every pin has a pad cell of the kit's I/O library, 80 um wide and 180 um
+deep, and every pad cell has a 70 x 70 um bond pad against its outer
+edge. The bond pads lie between the pad ring and the seal ring. The pad
+cells are listed below, and section 3 gives their order.
+
+====================================  ======  ============================================
+Pad cell                              Count   Pins
+====================================  ======  ============================================
+sg13g2_IOPadIn                        59      core_clk, rst_n, spi_sclk, spi_cs_n,
+                                              spi_mosi, test_mode, scan_en, scan_in[10:0],
+                                              fe_clk0..3, fe_valid0..3, fe_lane0..3[7:0],
+                                              rec_clk
+sg13g2_IOPadOut16mA                   30      out_data[15:0], out_valid, out_fclk,
+                                              spi_miso, scan_out[10:0]
+sg13g2_IOPadVdd, sg13g2_IOPadVss      6, 6    core supply
+sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss  12, 12  pad ring supply
+====================================  ======  ============================================
+
+Every input pin must be driven or tied. In functional use test_mode,
+scan_en and scan_in[10:0] are tied to 0.
+
+2.2 Supplies
+------------
 
 The chip has one core supply and one I/O supply, without power domains.
 
@@ -53,7 +242,19 @@ IOVDD    3.3 V        3.0 to 3.6 V     sg13g2_IOPadIOVdd, IOPadIOVss  12
 
 The core ring is fed from VDD and VSS pads on all four edges, and the
 partitions take their supply from the top grid. There is one IOVDD and
-IOVSS pair for every four outputs, and at least one on every edge.
+IOVSS pair for every four outputs, and at least one on every edge. The
+chip draws 122.5 mW in the bench workload, by sign-off's power estimate
+(run ttm_top_full2).
+
+2.3 Board load
+--------------
+
+Every output is timed into 10 pF. The output link window of section 4.3
+holds for that load on out_data, out_valid and out_fclk alike, since the
+window rests on the 18 pins having the same pad and the same load.
+Inputs are timed as driven by the kit's sg13g2_buf_4 cell. The lanes and
+valid of a link and its fe_clkn should see the same board load and edge
+rate, so that their pads delay them alike.
 
 
 3 Pin order
@@ -77,13 +278,16 @@ Group  Pads                                                 Beside
 =====  ===================================================  ===================
 
 The south edge has 42 sites, listed from west to east. Links 2 and 3
-take its eastern half, and their words run up the east strip.
+take its eastern half, and their words run up the east strip. The scan
+pads of chains 1 and 2 sit west of link 2, next to the channel between
+u_beam1 and u_beam2 in which those partitions' scan pins lie.
 
 =====  ===================================================  ===================
 Group  Pads                                                 Beside
 =====  ===================================================  ===================
 1      VDD, VSS                                             u_beam1
-2      IOVDD, IOVSS
+2      scan_in[1], scan_out[1], scan_in[2], scan_out[2],    centre channel
+       IOVDD, IOVSS
 3      fe_lane2[7:4], fe_clk2, fe_valid2, fe_lane2[3:0]     u_beam2
 4      VDD, VSS, IOVDD, IOVSS
 5      fe_lane3[7:4], fe_clk3, fe_valid3, fe_lane3[3:0]     east corner
@@ -107,8 +311,8 @@ The north edge has 42 sites, listed from west to east.
 =====  ===================================================  ===================
 Group  Pads                                                 Beside
 =====  ===================================================  ===================
-1      scan_in[0:10], test_mode, scan_en
-2      IOVDD, IOVSS, scan_out[0:3]
+1      scan_in[0], scan_in[3:10], test_mode, scan_en
+2      IOVDD, IOVSS, scan_out[0], scan_out[3]
 3      VDD, core_clk, VSS                                   middle of the edge
 4      rst_n
 5      IOVDD, IOVSS, scan_out[4:7]
@@ -116,13 +320,16 @@ Group  Pads                                                 Beside
 7      spi_mosi, spi_cs_n, spi_sclk
 =====  ===================================================  ===================
 
-Each edge holds 28 (west, south), 31 (east) and 38 (north) pads. Scan
+Each edge holds 28 (west), 32 (south), 31 (east) and 34 (north) pads. Scan
 chain k runs from scan_in[k] to scan_out[k], with chains 0 to 3 through
 u_beam0 to u_beam3.
 
 
-4 Clocks
-========
+4 Clocks and windows
+====================
+
+4.1 Clocks
+----------
 
 Every clock enters by a pad. The clocks are asynchronous to each other,
 except out_fclk.
@@ -140,6 +347,51 @@ out_fclk       generated from rec_clk              100 MHz      output data swit
 In shift mode every clock pad is driven at 25 MHz, and test_mode and
 scan_en are 1. test_mode is 0 in functional use.
 
+4.2 Input links
+---------------
+
+A TDC word takes four beats of eight lanes, most significant byte first,
+with fe_validn high on all four beats. The link counts beats from an
+idle beat (fe_validn low) and waits for one after any reset or loss of
+framing, so the front end leaves at least one idle beat before every
+marker word. The lanes and valid are captured on the falling edge of fe_clkn, and the
+window at the pins and the chip's share of it are given below.
+
+===============================================  ==========  ====================
+Figure                                           Value       Held by
+===============================================  ==========  ====================
+lanes and valid stable before fe_clkn falls      1.8 ns      front end and board
+lanes and valid stable after fe_clkn falls       1.8 ns      front end and board
+clock-to-data mismatch, pin to capture register  +/-0.8 ns   chip, both corners
+spread of the lanes within a link                0.6 ns      chip, both corners
+fe_clkn insertion                                3.5 ns max  chip
+fe_clkn skew over the capture registers          0.5 ns max  chip
+===============================================  ==========  ====================
+
+The window is counted at the chip's pins, so the front end's launch and
+the board's trace skew between fe_clkn and its lanes must together stay
+inside it. The mismatch and spread count rising and falling data.
+
+4.3 Output link
+---------------
+
+A record takes four beats of out_data[15:0], most significant half-word
+first, with out_valid high on each beat. Records follow without a gap
+while the output FIFO holds one, and out_valid is low for at least one
+beat after every 1,024 records and after an output path reset. The
+recorder therefore frames records by counting four valid beats from the
+first valid beat after a low one, and it drops a record whose out_valid
+falls before its fourth beat, which only a reset can cause.
+
+out_data and out_valid switch within +/-1.0 ns of the rising edge of
+out_fclk at the pins, into 10 pF, at both corners. out_fclk is rec_clk
+forwarded through matched delay cells and its own pad, and it runs
+whenever rec_clk runs, in reset too. The recorder samples on the falling
+edge of out_fclk, half a rec_clk period after the rising edge. With
+rec_clk at 50% duty cycle the data is stable about 4.2 ns before and
+4.3 ns after that edge at the slow corner. A duty cycle away from 50%
+takes from one side of that margin.
+
 
 5 Reset and bring-up
 ====================
@@ -147,15 +399,73 @@ scan_en are 1. test_mode is 0 in functional use.
 5.1 Reset
 ---------
 
-rst_n is held low while the supplies come up and for at least the
-minimum length of the Pokhara-TTM specification, section 3.5, once
-core_clk and rec_clk run. Each domain leaves reset two or three edges of
-its own clock after rst_n rises, and a domain whose clock starts later
-leaves reset two edges after its clock starts. After reset every beam is
+rst_n is held low while the supplies come up and for at least 20 ns
+(two cycles of the 10 ns clocks) once core_clk and rec_clk run. Each
+domain leaves reset two or three edges of its own clock after rst_n
+rises, and a domain whose clock starts later leaves reset two edges
+after its clock starts. After reset every beam is
 disabled, every link is enabled in LINK_EN, and every beam is respected
 in BEAM_MASK.
 
-5.2 Register addresses
+The soft resets in the top CTRL register are written over SPI, so the
+shortest one, two writes of CTRL in consecutive frames (5.6 us at
+10 MHz), is far longer than any of them needs. The output path reset
+completes a handshake with the rec_clk side. While rec_clk is stopped it
+is never acknowledged, and the merge waits until rec_clk returns or
+rst_n is asserted. The record on the output link when rst_n falls is cut
+short and must be treated as lost.
+
+5.2 SPI
+-------
+
+SPI is mode 0: spi_mosi is sampled on the rising edge of spi_sclk and
+spi_miso changes after its falling edge. Both are oversampled on
+core_clk, which must run for every access. A frame is 56 bits, most
+significant bit first, with spi_cs_n low throughout.
+
+=========  ===================================================
+Bits       Content
+=========  ===================================================
+[55]       1 write, 0 read
+[54:40]    word address, 15 bits
+[39:32]    turnaround, ignored on spi_mosi, 0 on spi_miso
+[31:0]     write data on spi_mosi, or read data on spi_miso
+=========  ===================================================
+
+A write takes effect after the 56th bit. A read starts after the 16th
+bit, and its data leaves in bits [31:0]. A frame cut short by spi_cs_n
+rising is discarded. spi_miso is low while spi_cs_n is high and outside
+the read data. An access with address bit [14] or [13] set is ignored
+and reads 0. An access to a beam in reset or during BIST is refused, so
+a read returns 0, a write has no effect, and top STATUS[13] is set. A
+frame is accepted only if spi_cs_n falls after the core domain has left
+reset.
+
+The timing at the pins is given below for core_clk at 118 MHz. Each SPI
+pin passes a two-stage synchronizer, so the pins need two to three
+core_clk cycles (17 to 25.4 ns) to be seen, and spi_miso follows a
+falling edge of spi_sclk by as much, plus the pads.
+
+=================================================  ============
+Figure                                             Value
+=================================================  ============
+spi_sclk frequency                                 10 MHz max
+spi_sclk high time and low time                    45 ns min
+spi_cs_n falling to the first spi_sclk rise        20 ns min
+last spi_sclk rise to spi_cs_n rising              20 ns min
+spi_cs_n high between frames                       20 ns min
+spi_mosi stable before a spi_sclk rise             10 ns min
+spi_mosi held after a spi_sclk rise                20 ns min
+spi_miso valid after a spi_sclk fall, into 10 pF   35 ns max
+=================================================  ============
+
+A master that changes spi_mosi on the falling edge of spi_sclk and keeps
+the high and low times meets the spi_mosi times with margin, and the
+45 ns low time leaves at least 10 ns of spi_miso setup to the rising
+edge. These figures follow from the synchronizer cycles and the pad
+delays at the slow corner, and were not measured on the layout.
+
+5.3 Register addresses
 ----------------------
 
 An SPI frame carries a 15-bit word address. Top register a is at address
@@ -163,7 +473,7 @@ a. Register r of beam b is at 0x1000 + 0x400 x b + r. For example, CTRL
 of beam 2 is at 0x1800, and the calibration word of beam 1, channel 3,
 fine code 5 is at 0x1000 + 0x400 + 0x200 + 3 x 0x80 + 5 = 0x1785.
 
-5.3 Bring-up order
+5.4 Bring-up order
 ------------------
 
 The chip is brought up over SPI in the order below.
@@ -200,7 +510,12 @@ writing 1 to BIST_CTRL[0] while every beam is out of reset and disabled,
 and otherwise it is refused with BIST_CTRL[3] set. BIST_CTRL[1] is 1
 while it runs and BIST_CTRL[2] rises when it is done. BIST_FAIL bit
 5b + s then flags SRAM s of beam b, where s = 0 to 3 are the channel
-FIFOs and s = 4 the calibration table.
+FIFOs and s = 4 the calibration table. BIST_FAIL is cleared when a run
+starts.
+
+A run writes each of the four patterns of the interface specification
+to all 512 addresses of the twenty SRAMs and reads them back, in about
+4,120 core_clk cycles (35 us) with its settling and drain.
 
 While BIST runs, the beams drop their words, the records queued in them
 are discarded, and SPI accesses to beam registers are refused. After
@@ -215,6 +530,23 @@ can wrap in 65,536 / 25 M = 2.6 ms at full rate, so it is read more
 often than that or used as a rate. FRAMING_LOSS and MISSED_GROUP show the
 health of each link, and CNT_WM_DROP, CNT_FULL_DROP, CNT_DISCARD and
 TOP_DISCARD show where hits were lost.
+
+Counts are taken as the difference of two reads, modulo 65,536. Over an
+interval without a reset, a BIST run or a loss of framing, and with the
+chip drained at its start and end, every word is counted once, and the balances
+below hold. The sums run over the four channels of a beam, or over the
+four beams.
+
+=====================================  ===========================================================
+Quantity                               Counted as
+=====================================  ===========================================================
+hits and markers sent on link b        CNT_HITS + sum of CNT_WM_DROP + sum of CNT_FULL_DROP +
+                                       CNT_NO_MARKER + CNT_DISABLED + CNT_MARKERS of beam b
+records at the output pins             OUT_RECORDS, or sum of (CNT_HITS - CNT_DISCARD) - TOP_DISCARD
+=====================================  ===========================================================
+
+CNT_DISABLED counts markers as well as hits. Stale records (CNT_STALE,
+TOP_STALE) leave the chip and count as records.
 
 
 8 End of run, dead links and recalibration
@@ -234,6 +566,15 @@ and its CTRL.enable is cleared. When the link returns, its soft reset is
 pulsed to restore framing, its LINK_EN bit and the beam's CTRL.enable are
 set, and its BEAM_MASK bit is set again. The beam then waits for its
 first marker.
+
+The chip keeps time order without these steps. While the dead link's
+LINK_EN bit stays set, its missed groups resynchronise the beam and its
+bound follows the shot, so the other beams are not held back. If
+LINK_EN is cleared but the beam stays in BEAM_MASK, the other beams'
+records wait until they are stale, about 65 shots, and leave in order.
+Those that wait through two epoch changes in their beam or 120 shots at
+the top are discarded and counted (CNT_DISCARD, TOP_DISCARD). The steps
+above avoid that loss and latency.
 
 To recalibrate a beam in a run, its CTRL.enable is cleared. The beam
 drops new words, its queued records leave in order, and STATUS.drained

@@ -64,18 +64,18 @@ The design has two levels. The beam partition is hardened once and
 placed four times, with no parameter override. Each copy learns its beam
 number from the tied input beam_id[1:0].
 
-========  ======  ===========================================  =================  =============  ========
-Level     Copies  Contents                                     Planned cells      Signal layers  Supply
-========  ======  ===========================================  =================  =============  ========
-ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       Metal1 to      TopMetal2
-                  top merge, output FIFO and serializer, SPI                      TopMetal1
+========  ======  ===========================================  =================  ===========================  =============  ========
+Level     Copies  Contents                                     Planned cells      Built cells                  Signal layers  Supply
+========  ======  ===========================================  =================  ===========================  =============  ========
+ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       26,343 (run ttm_top_full2)   Metal1 to      TopMetal2
+                  top merge, output FIFO and serializer, SPI                                                   TopMetal1
                   registers, BIST sequencer, reset and clock
                   wrappers
-ttm_beam  4       word decode, coarse extension, calibration,  about 13,000       Metal1 to      TopMetal1
-                  tagging, range gates, drop policy, four                         Metal5
+ttm_beam  4       word decode, coarse extension, calibration,  about 13,000       14,529 (run ttm_beam_full4)  Metal1 to      TopMetal1
+                  tagging, range gates, drop policy, four                                                      Metal5
                   channel FIFOs, beam merge tree, beam
                   registers, BIST collar
-========  ======  ===========================================  =================  =============  ========
+========  ======  ===========================================  =================  ===========================  =============  ========
 
 The copies are u_beam0 to u_beam3. The number of range gates per
 channel, GATES, is the sizing parameter. It is planned at 4 and may be
@@ -83,6 +83,10 @@ set from 2 to 8 after the first synthesis, to bring each beam nearest
 13,000 cells. Each gate holds 47 register bits per channel (start and
 stop of 23 bits, and an enable), so one step of GATES moves 188 flip-flops
 per beam.
+
+The built cells are those of the synthesized netlist as sign-off counts
+them, with the beam built at GATES = 2. Section 12.1 gives the top's
+cells by unit.
 
 
 3 Clocks, modes and resets
@@ -438,6 +442,18 @@ Within these limits the stale rule of the Pokhara-TTM interface
 specification, section 4, applies. Stale records win and leave first, so
 a node blocked by an old record after a stall is freed.
 
+Every stale flag is registered one cycle behind the shot. A node works
+out the flag of the key that it takes into its buffer or its bound again
+from the key's shot byte and the present shot, rather than copying the
+input's flag, which is already a cycle old. A copied flag would be two
+cycles behind, and in the cycle after a shot change a record turning
+stale could win against a node bound of the same shot whose flag had
+not turned, although that bound stood for a smaller record still to
+come. With a dead beam kept in BEAM_MASK, records of the other beams
+reach that age as a rule, which is how the fault showed (bench run
+dead_link). Every key compared in a node lies within 127 shots, where
+the shot byte gives the exact age.
+
 5.5 Beam tree
 -------------
 
@@ -645,9 +661,9 @@ outputs and at least one on every edge.
 Edge   Signals  Outputs   IOVDD, IOVSS   VDD, VSS pairs    Pads    Sites
                           pairs
 =====  =======  ========  =============  ================  ======  =====
-north  30       12        3              1                 38      42
+north  26       10        3              1                 34      42
 east   19       18        5              1                 31      36
-south  20       0         2              2                 28      42
+south  24       2         2              2                 32      42
 west   20       0         2              2                 28      36
 =====  =======  ========  =============  ================  ======  =====
 
@@ -655,7 +671,11 @@ The output group of 29 pads (19 signals and five supply pairs) is centred
 on the east edge, with rec_clk and out_fclk at its middle. core_clk sits
 at the middle of the north edge, above the head of the centre channel.
 Links 2 and 3 fill the eastern half of the south edge, link 3 at the east
-end, and their words run up the east strip. The pin order is listed in
+end, and their words run up the east strip. The scan pads of chains 1
+and 2 sit on the south edge, west of link 2, because the scan pins of
+u_beam1 and u_beam2 face the centre channel in the south half. From the
+north edge their paths ran about 3.9 mm and were the chip's longest, 0.19
+ns short at the slow corner once the merge node changed. The pin order is listed in
 the Pokhara-TTM integration notes, section 3, and the floorplan script
 places it.
 
@@ -936,24 +956,70 @@ while it still holds one.
 12 Planning estimates
 =====================
 
-The main planning estimates of this document are collected below. Each
-is replaced by its measured value, which is recorded in the run records
-of the level concerned.
+The main planning estimates of this document are collected below, each
+beside the figure of the built design and the run that gave it. Figures
+from make checks are those of the README's target table, on the layout
+of commit 999d602, or those of the last figures in the Project checks,
+section 4, on the final top. Clock insertion there counts from the pad
+cell's outer pin. The plan's figures are kept as they were estimated.
 
-===============================================  ========================  =========
-Figure                                           Planning estimate         Section
-===============================================  ========================  =========
-cells per partition                              about 13,000              2
-placed cell area per partition                   about 310,000 um2         7.1
-partition core                                   about 1,460 x 1,171 um    7.1
-placed utilization of the partition              56%                       7.1
-top cells                                        about 17,000              2
-die                                              3,740 x 3,300 um          7.2
-node loop at the slow corner                     about 4 ns                5.1
-core_clk insertion and skew                      5.15 ns, 0.7 ns           8.1
-partition tree insertion and skew                2.4 ns, 0.3 ns            8.1
-lane capture margin at slow, setup and hold      0.32 ns, 0.72 ns          8.2
-output window, slow                              -0.70 to +0.78 ns         8.3
-output window, fast                              -0.52 to +0.35 ns         8.3
-longest scan chain                               about 2,500 flip-flops    10
-===============================================  ========================  =========
+===============================================  ========================  ===================================================  =========
+Figure                                           Planning estimate         Built                                                Section
+===============================================  ========================  ===================================================  =========
+cells per partition                              about 13,000              14,529 (run ttm_beam_full4)                          2
+placed cell area per partition                   about 310,000 um2         317,772 um2 (run ttm_beam_full4)                     7.1
+partition core                                   about 1,460 x 1,171 um    1,451.04 x 1,186.92 um (run ttm_beam_full4)          7.1
+placed utilization of the partition              56%                       56.07% (make checks, layout 999d602)                 7.1
+top cells                                        about 17,000              26,343 (run ttm_top_full2)                           2
+die                                              3,740 x 3,300 um          3,966 x 3,589 um (run ttm_top_full2)                 7.2
+node loop at the slow corner                     about 4 ns                not measured                                         5.1
+core_clk insertion and skew                      5.15 ns, 0.7 ns           2.40 ns, 0.43 ns (make checks, layout 999d602)       8.1
+partition tree insertion and skew                2.4 ns, 0.3 ns            not measured                                         8.1
+lane capture margin at slow, setup and hold      0.32 ns, 0.72 ns          not measured                                         8.2
+output window, slow                              -0.70 to +0.78 ns         -0.892 to +0.818 ns (make checks, layout 999d602)    8.3
+output window, fast                              -0.52 to +0.35 ns         -0.638 to +0.311 ns (make checks, final top)         8.3
+longest scan chain                               about 2,500 flip-flops    2,918 flip-flops (make checks, final top)            10
+===============================================  ========================  ===================================================  =========
+
+
+12.1 Top cells by unit
+----------------------
+
+The make target synth-units synthesizes the top twice on the same
+sources and beam view, once flat as the flow does and once with every
+module kept, and counts the kept run's cells by unit. Its flat run gives the netlist of
+run ttm_top_full2 unchanged, 26,383 cells with the 125 pad cells and the
+four beam views, which sign-off counts as 26,343. The table gives the
+units of the run with modules kept (make synth-units, RTL of run
+ttm_top_full2). Each unit holds the modules below it, so the receivers
+include lane evening and word assembly, the output path holds out_fclk's
+delay cells, and the rest is the glue of ttm_top itself.
+
+==============================  ========  =========  ===========
+Unit                               Cells  Registers   Area (um2)
+==============================  ========  =========  ===========
+receivers and link FIFOs           5,922      1,456      110,957
+shot unit                            645        330       19,161
+top merge and port buffers        12,690      2,093      199,588
+output FIFO and serializer         4,539      2,179      130,876
+SPI registers                      2,031        608       43,411
+BIST sequencer                       189         54        3,836
+reset control                         97         59        3,286
+rest of ttm_top                      314          0        2,834
+logic, total                      26,427      6,779      513,948
+pads                                 125          0    1,800,000
+beam views                             4          0    6,833,114
+total, modules kept               26,556      6,779    9,147,062
+total, flat                       26,383      6,779    9,145,853
+==============================  ========  =========  ===========
+
+Keeping the modules adds 173 cells and no register. Of these, 119 are
+buffers and inverters, and the other 54 are gates that the two runs
+build differently where logic meets a module border.
+
+The top's logic, 26,254 cells in the flat run, lies 9,254 cells (54%)
+above the estimate of 17,000, because its queues are flip-flops with
+multiplexed reads: the four port buffers (8,634 cells, 1,604 registers),
+the output FIFO of 32 records with the serializer that reads it (4,450
+cells, 2,153 registers) and the four link FIFOs (3,868 cells, 1,088
+registers) take 16,952 cells between them, nearly the whole estimate.

@@ -111,16 +111,17 @@ set pin_order(IO_EAST) {
   - VDD VSS -
 }
 set pin_order(IO_NORTH) {
-  scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+  scan_in[0] - - scan_in[3] scan_in[4] scan_in[5]
   scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] test_mode scan_en
-  IOVDD IOVSS scan_out[0] scan_out[1] scan_out[2] scan_out[3]
+  IOVDD IOVSS scan_out[0] - - scan_out[3]
   VDD core_clk VSS rst_n -
   IOVDD IOVSS scan_out[4] scan_out[5] scan_out[6] scan_out[7] -
   IOVDD IOVSS scan_out[8] scan_out[9] scan_out[10] spi_miso -
   spi_mosi spi_cs_n spi_sclk
 }
 set pin_order(IO_SOUTH) {
-  - - - - - - VDD VSS - - - - - - IOVDD IOVSS -
+  - - - - - - VDD VSS - - -
+  scan_in[1] scan_out[1] scan_in[2] scan_out[2] IOVDD IOVSS
   fe_lane2[7] fe_lane2[6] fe_lane2[5] fe_lane2[4] fe_clk2
   fe_valid2 fe_lane2[3] fe_lane2[2] fe_lane2[1] fe_lane2[0]
   VDD VSS IOVDD IOVSS
