@@ -193,20 +193,25 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # Sign-off
 # ----------------------------------------------------------------
 # Every level from its sources to GDS, one whole sign-off run at a
-# time, then the project's own checks. The levels run in order, since
-# the top reads the beam's views and its sign-off reads the beam's run.
-# Every step runs even after one fails, so that one run shows every
+# time, then the project's own checks. The partition is built first,
+# since the top reads its views and the top's sign-off reads its run.
+# The partition's sign-off runs while the chip is laid out, and the own
+# checks while the chip is signed off; their output follows when they
+# end. Every step runs even after one fails, so that one run shows every
 # miss, and the target fails at the end. SIGNOFF_FLAGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
-	@status=0; \
+	@mkdir -p $(SIGNOFF_CI); status=0; \
 	$(MAKE) gds-beam abstract-beam || status=1; \
-	$(SIGNOFF) run signoff/ttm_beam.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam || status=1; \
+	$(SIGNOFF) run signoff/ttm_beam.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam \
+		> $(SIGNOFF_CI)/ttm_beam.log 2>&1 & beam=$$!; \
 	$(MAKE) gds-top || status=1; \
+	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam.log; \
+	$(MAKE) -k checks > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) run signoff/ttm_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	wait $$checks || status=1; cat $(SIGNOFF_CI)/checks.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \
 	exit $$status
 
