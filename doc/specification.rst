@@ -444,15 +444,17 @@ a node blocked by an old record after a stall is freed.
 
 Every stale flag is registered one cycle behind the shot. A node works
 out the flag of the key that it takes into its buffer or its bound again
-from the key's shot byte and the present shot, rather than copying the
-input's flag, which is already a cycle old. A copied flag would be two
+from the key's shot byte and the present shot, rather than relying on the
+input's flag, which is already a cycle old. It keeps the input's flag as
+well, because a key once stale stays stale and a channel's floor bound,
+127 shots behind, reads as 128 shots old at the node after a shot change,
+an age that the shot byte gives as ahead. A copied flag would be two
 cycles behind, and in the cycle after a shot change a record turning
 stale could win against a node bound of the same shot whose flag had
 not turned, although that bound stood for a smaller record still to
 come. With a dead beam kept in BEAM_MASK, records of the other beams
 reach that age as a rule, which is how the fault showed (bench run
-dead_link). Every key compared in a node lies within 127 shots, where
-the shot byte gives the exact age.
+dead_link).
 
 5.5 Beam tree
 -------------

@@ -100,9 +100,10 @@ module ttm_merge_node #(
   // The stale flag of a key taken into the buffer or the bound is worked
   // out again against the present shot. Carried over from the input, it
   // would lag one cycle behind the flags of the other keys, and a record
-  // turning stale could pass a smaller key that had not turned yet.
-  // Every key compared here lies within 127 shots, where the low shot
-  // byte gives the exact age.
+  // turning stale could pass a smaller key that had not turned yet. The
+  // input's own flag is kept as well: a key once stale stays stale, and a
+  // bound at the 127-shot floor reads 128 shots old here after a shot
+  // change, an age that the shot byte no longer gives.
   function automatic logic byte_stale(input logic [7:0] now, input logic [7:0] key_byte);
     logic [7:0] age;
     age        = now - key_byte;
@@ -116,7 +117,7 @@ module ttm_merge_node #(
 
   assign a_fresh_stale     = byte_stale(shot[7:0], a_key[31:24]);
   assign b_fresh_stale     = byte_stale(shot[7:0], b_key[31:24]);
-  assign in_stale          = take_a ? a_fresh_stale : b_fresh_stale;
+  assign in_stale          = take_a ? (a_stale || a_fresh_stale) : (b_stale || b_fresh_stale);
   assign bound_fresh_stale = byte_stale(shot[7:0], bound_key[31:24]);
 
   // flags of a buffered entry against the current shot
@@ -212,7 +213,7 @@ module ttm_merge_node #(
       bound_key   <= in_key;
       bound_stale <= in_stale;
     end else begin
-      bound_stale <= bound_fresh_stale;
+      bound_stale <= bound_stale || bound_fresh_stale;
     end
   end
 
