@@ -14,6 +14,9 @@ ORDER = RECORDS=3 SHOT_LIMIT=0 MASKING=true BEAM1_RECORDS=true LINE=false FIFO_D
 SHOT  = RECORDS=2 SHOT_LIMIT=8 MASKING=false BEAM1_RECORDS=false LINE=false FIFO_DEPTH=2
 PORT  = RECORDS=8 SHOT_LIMIT=0 MASKING=false BEAM1_RECORDS=false LINE=true FIFO_DEPTH=4
 
+# node model with a root over its output and a sibling input
+NODE_ROOT = ROOT=true RECORDS=3
+
 .PHONY: model model-faults
 
 model:
@@ -21,6 +24,7 @@ model:
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_BUILD) messages_shot pass $(SHOT)
 	$(MODEL_CHECK) $(MESSAGES) $(MODEL_BUILD) messages_port pass $(PORT)
 	$(MODEL_CHECK) $(NODE) $(MODEL_BUILD) node_loop pass
+	$(MODEL_CHECK) $(NODE) $(MODEL_BUILD) node_root pass $(NODE_ROOT)
 
 # every check is seen to fail on a deliberately wrong rule
 model-faults:
@@ -37,3 +41,4 @@ model-faults:
 	$(MODEL_CHECK) $(NODE) $(MODEL_BUILD) fault_n4 "records drain" FAULT=4
 	$(MODEL_CHECK) $(NODE) $(MODEL_BUILD) fault_n5 "exactly one place" FAULT=5
 	$(MODEL_CHECK) $(NODE) $(MODEL_BUILD) fault_n6 "never above a record" FAULT=6
+	$(MODEL_CHECK) $(NODE) $(MODEL_BUILD) fault_n7 "out of key order" $(NODE_ROOT) FAULT=7

@@ -6,6 +6,9 @@
 -- of 4, stale beyond an age of 2. An input buffer stands for the two-entry
 -- output buffer of the node or prefetch in front. A record that reaches
 -- the window is flagged for discard, as the epoch tag does upstream.
+-- With ROOT set, a second-level node compares the node's output with a
+-- sibling input and releases the smaller record, as the top root does
+-- with the two pair nodes.
 
 const
   FAULT:      0;     -- 0 for the design, else a deliberately wrong rule (model.mk)
@@ -15,12 +18,15 @@ const
   SHOTS:      8;
   HALF:       4;
   STALE_AGE:  2;
+  ROOT:       false; -- root node over the output and a sibling input
+  SIBLING:    2;     -- input number of the root's sibling
 
 type
   id_t:    0..RECORDS;
   age_t:   0..AGE_CAP;
   time_t:  0..1;
   side_t:  0..1;
+  input_t: 0..2;     -- node inputs 0 and 1, the root's sibling input 2
   key_t:   0..15;
   kind_t:  enum { K_RECORD, K_BOUND, K_NONE };
   state_t: enum { S_UNUSED, S_LIVE, S_OUT, S_DROPPED };
@@ -55,13 +61,14 @@ var
   shots:    0..SHOT_LIMIT;
   quiet:    boolean;
 
-  in_buf:   array [side_t] of array [0..1] of id_t;
-  in_n:     array [side_t] of 0..2;
-  in_bound: array [side_t] of bound_t;
-  last_t:   array [side_t] of 0..2;   -- time of the last push at this shot, 2 for none
+  in_buf:   array [input_t] of array [0..1] of id_t;
+  in_n:     array [input_t] of 0..2;
+  in_bound: array [input_t] of bound_t;
+  last_t:   array [input_t] of 0..2;   -- time of the last push at this shot, 2 for none
 
   out_buf:  array [0..1] of id_t;
   out_n:    0..2;
+  head_stale: boolean;   -- registered flag of out_buf[0]
   bound:    bound_t;
 
   prev:     bound_t;     -- last record out, K_NONE before the first
@@ -82,6 +89,25 @@ begin
   return age > STALE_AGE & age < HALF;
 end;
 
+-- The scale puts the top's hold of 120 shots and the window edge of 127
+-- at the same age, so a node bound one shot past it here is still inside
+-- the window in hardware. It is shown at the edge.
+function edge_age(age: age_t): age_t;
+begin
+  if age >= HALF then return HALF - 1; end;
+  return age;
+end;
+
+-- flag of a key taken into the head or the bound register
+function taken_stale(v: view_t): boolean;
+begin
+  if FAULT = 7 then
+    -- copied from the input, two cycles behind the shot
+    return v.stale;
+  end;
+  return stale_of(v.age);
+end;
+
 function less(a: view_t; b: view_t): boolean;
 var d: 0..31;
 begin
@@ -97,12 +123,24 @@ begin
   return a.stale = b.stale & key_of(a.age, a.time) = key_of(b.age, b.time);
 end;
 
+function pick_a(a: view_t; b: view_t): boolean;
+begin
+  if b.kind = K_NONE then
+    return true;
+  elsif a.kind = K_NONE then
+    return false;
+  elsif same(a, b) then
+    return a.kind = K_RECORD | b.kind != K_RECORD;
+  end;
+  return less(a, b);
+end;
+
 function not_after(a_age: age_t; a_time: time_t; b_age: age_t; b_time: time_t): boolean;
 begin
   return a_age > b_age | (a_age = b_age & a_time <= b_time);
 end;
 
-function input_view(s: side_t): view_t;
+function input_view(s: input_t): view_t;
 var v: view_t;
 begin
   v.id := 0; v.disc := false;
@@ -119,6 +157,23 @@ begin
   return v;
 end;
 
+function output_view(): view_t;
+var v: view_t;
+begin
+  v.id := 0; v.disc := false;
+  if out_n > 0 then
+    v.id := out_buf[0];
+    v.kind := K_RECORD; v.age := rec[v.id].age; v.time := rec[v.id].time;
+    v.stale := head_stale; v.disc := rec[v.id].disc;
+  elsif bound.kind = K_BOUND then
+    v.kind := K_BOUND; v.age := edge_age(bound.age); v.stale := bound.stale;
+    if bound.age < HALF then v.time := bound.time; else v.time := 0; end;
+  else
+    v.kind := K_NONE; v.age := 0; v.time := 0; v.stale := false;
+  end;
+  return v;
+end;
+
 ------------------------------------------------------------------------
 -- checks
 ------------------------------------------------------------------------
@@ -127,7 +182,7 @@ function places(i: id_t): 0..8;
 var n: 0..8;
 begin
   n := 0;
-  for s: side_t do
+  for s: input_t do
     for k := 0 to 1 do if in_buf[s][k] = i then n := n + 1; end; end;
   end;
   for k := 0 to 1 do if out_buf[k] = i then n := n + 1; end; end;
@@ -180,14 +235,19 @@ begin
   injected := 0;
   shots := 0;
   quiet := false;
-  for s: side_t do
+  for s: input_t do
     for k := 0 to 1 do in_buf[s][k] := 0; end;
     in_n[s] := 0;
     in_bound[s].kind := K_BOUND; in_bound[s].age := 0; in_bound[s].time := 0;
     in_bound[s].stale := false;
     last_t[s] := 2;
   end;
+  if !ROOT then
+    in_bound[SIBLING].kind := K_NONE; undefine in_bound[SIBLING].age;
+    undefine in_bound[SIBLING].time; undefine in_bound[SIBLING].stale;
+  end;
   out_buf[0] := 0; out_buf[1] := 0; out_n := 0;
+  undefine head_stale;
   bound.kind := K_NONE; undefine bound.age; undefine bound.time; undefine bound.stale;
   prev.kind := K_NONE; undefine prev.age; undefine prev.time; undefine prev.stale;
   bubble := false;
@@ -197,44 +257,52 @@ end;
 -- one cycle
 ------------------------------------------------------------------------
 
--- action: 0 none, 1..4 push (side, time) at the current shot, 5..6 raise
--- a side's bound to the current shot, 7 shot, 8 stop the inputs
-function allowed(action: 0..8; take: boolean): boolean;
-var s: side_t; t: time_t;
+-- action: 0 none, 1..6 push (input, time) at the current shot, 7..9
+-- raise an input's bound to the current shot, 10 shot, 11 stop the
+-- inputs. Take pops the output, or with ROOT lets the root move a record.
+function allowed(action: 0..11; take: boolean): boolean;
+var s: input_t; t: time_t;
 begin
   -- once the inputs stop, the output is taken whenever it holds a record
   if quiet then
-    return action = 0 & take = (out_n > 0);
+    return action = 0 & take = (ROOT | out_n > 0);
   end;
-  if take & out_n = 0 then
+  if take & out_n = 0 & !ROOT then
     return false;
   end;
-  if action >= 1 & action <= 4 then
+  if action >= 1 & action <= 6 then
     s := (action - 1) / 2; t := (action - 1) % 2;
+    if s = SIBLING & !ROOT then return false; end;
     if injected = RECORDS | in_n[s] = 2 then return false; end;
     if !not_after(in_bound[s].age, in_bound[s].time, 0, t) then return false; end;
     return last_t[s] = 2 | last_t[s] <= t;
-  elsif action = 5 | action = 6 then
-    s := action - 5;
+  elsif action >= 7 & action <= 9 then
+    s := action - 7;
+    if s = SIBLING & !ROOT then return false; end;
     return in_bound[s].age > 0;
-  elsif action = 7 then
+  elsif action = 10 then
     return shots < SHOT_LIMIT;
   end;
   return true;
 end;
 
-ruleset action: 0..8; take: boolean do
+ruleset action: 0..11; take: boolean do
 rule "cycle"
   allowed(action, take)
 ==>
 var
   a, b, w:   view_t;
+  n, c:      view_t;
   take_a:    boolean;
   winner:    boolean;
   room:      boolean;
   popped:    array [side_t] of boolean;
   moved:     id_t;
-  s:         side_t;
+  moved_stale: boolean;
+  out_pop:   boolean;
+  sibling_pop: boolean;
+  released:  id_t;
+  s:         input_t;
   t:         time_t;
 begin
   -- throughput: a pop while a record won never leaves the output empty
@@ -244,29 +312,30 @@ begin
 
   a := input_view(0);
   b := input_view(1);
+  n := output_view();
+  c := input_view(SIBLING);
   popped[0] := false; popped[1] := false;
   moved := 0;
+  moved_stale := false;
   winner := false;
   room := out_n < 2;
   if FAULT = 2 then room := out_n <= 2; end;
   if FAULT = 3 then room := out_n = 0; end;
 
-  -- compare, select and pop
+  -- compare, select and pop; a bound held over a drop keeps its key,
+  -- and its flag is worked out again
   if a.kind = K_RECORD & a.disc then
     popped[0] := true;
     rec[a.id].status := S_DROPPED;
+    if bound.kind = K_BOUND & FAULT != 7 then bound.stale := stale_of(edge_age(bound.age)); end;
   elsif b.kind = K_RECORD & b.disc then
     popped[1] := true;
     rec[b.id].status := S_DROPPED;
+    if bound.kind = K_BOUND & FAULT != 7 then bound.stale := stale_of(edge_age(bound.age)); end;
   elsif !(a.kind = K_NONE & b.kind = K_NONE) then
-    if b.kind = K_NONE then
-      take_a := FAULT != 4;
-    elsif a.kind = K_NONE then
-      take_a := FAULT = 4;
-    elsif same(a, b) then
-      take_a := a.kind = K_RECORD | b.kind != K_RECORD;
-    else
-      take_a := less(a, b);
+    take_a := pick_a(a, b);
+    if FAULT = 4 & (a.kind = K_NONE | b.kind = K_NONE) then
+      take_a := !take_a;
     end;
     if take_a then w := a; else w := b; end;
     if FAULT = 1 & w.kind = K_BOUND & a.kind = K_RECORD then
@@ -278,18 +347,19 @@ begin
     elsif w.kind = K_NONE then
       bound.kind := K_NONE; undefine bound.age; undefine bound.time; undefine bound.stale;
     else
-      bound.kind := K_BOUND; bound.age := w.age; bound.time := w.time; bound.stale := w.stale;
+      bound.kind := K_BOUND; bound.age := w.age; bound.time := w.time; bound.stale := taken_stale(w);
     end;
     if FAULT = 6 & a.kind != K_NONE & b.kind != K_NONE then
       -- bound taken from the larger input
       if take_a then w := b; else w := a; end;
-      bound.age := w.age; bound.time := w.time; bound.stale := w.stale;
+      bound.age := w.age; bound.time := w.time; bound.stale := taken_stale(w);
       if take_a then w := a; else w := b; end;
     end;
     if w.kind = K_RECORD then
       winner := true;
       if room then
         moved := w.id;
+        moved_stale := taken_stale(w);
         if take_a then popped[0] := true; else popped[1] := true; end;
       end;
     end;
@@ -297,18 +367,46 @@ begin
     bound.kind := K_NONE; undefine bound.age; undefine bound.time; undefine bound.stale;
   end;
 
-  -- downstream pop
-  bubble := take & winner;
-  if take then
-    assert rec[out_buf[0]].status = S_LIVE "record released twice";
+  -- downstream pop, or the root's compare of the output and the sibling
+  out_pop := false;
+  sibling_pop := false;
+  released := 0;
+  if ROOT then
+    if n.kind = K_RECORD & n.disc then
+      out_pop := true;
+      rec[n.id].status := S_DROPPED;
+    elsif c.kind = K_RECORD & c.disc then
+      sibling_pop := true;
+      rec[c.id].status := S_DROPPED;
+    elsif take & !(n.kind = K_NONE & c.kind = K_NONE) then
+      if pick_a(n, c) then
+        if n.kind = K_RECORD then out_pop := true; released := n.id; end;
+      elsif c.kind = K_RECORD then
+        sibling_pop := true; released := c.id;
+      end;
+    end;
+  elsif take then
+    out_pop := true;
+    released := out_buf[0];
+  end;
+
+  bubble := out_pop & winner;
+  if released != 0 then
+    assert rec[released].status = S_LIVE "record released twice";
     if prev.kind = K_RECORD then
-      assert not_after(prev.age, prev.time, rec[out_buf[0]].age, rec[out_buf[0]].time)
+      assert not_after(prev.age, prev.time, rec[released].age, rec[released].time)
         "records leave out of key order";
     end;
-    prev.kind := K_RECORD; prev.age := rec[out_buf[0]].age; prev.time := rec[out_buf[0]].time;
+    prev.kind := K_RECORD; prev.age := rec[released].age; prev.time := rec[released].time;
     prev.stale := false;
-    rec[out_buf[0]].status := S_OUT;
+    rec[released].status := S_OUT;
+  end;
+  if out_pop then
     out_buf[0] := out_buf[1]; out_buf[1] := 0; out_n := out_n - 1;
+  end;
+  if sibling_pop then
+    in_buf[SIBLING][0] := in_buf[SIBLING][1]; in_buf[SIBLING][1] := 0;
+    in_n[SIBLING] := in_n[SIBLING] - 1;
   end;
   if moved != 0 then
     assert out_n < 2 "node buffer written while full";
@@ -322,6 +420,13 @@ begin
   end;
 
   -- registered stale flags follow the shot one cycle late
+  if out_n = 0 then
+    undefine head_stale;
+  elsif moved != 0 & out_buf[0] = moved then
+    head_stale := moved_stale;
+  else
+    head_stale := stale_of(rec[out_buf[0]].age);
+  end;
   for i := 1 to RECORDS do
     if rec[i].status = S_LIVE then
       rec[i].stale := stale_of(rec[i].age);
@@ -329,12 +434,12 @@ begin
       undefine rec[i].age; undefine rec[i].time; undefine rec[i].disc; undefine rec[i].stale;
     end;
   end;
-  for x: side_t do
+  for x: input_t do
     if in_bound[x].kind = K_BOUND then in_bound[x].stale := stale_of(in_bound[x].age); end;
   end;
 
   -- environment
-  if action >= 1 & action <= 4 then
+  if action >= 1 & action <= 6 then
     s := (action - 1) / 2; t := (action - 1) % 2;
     injected := injected + 1;
     rec[injected].status := S_LIVE; rec[injected].age := 0; rec[injected].time := t;
@@ -342,28 +447,28 @@ begin
     in_buf[s][in_n[s]] := injected;
     in_n[s] := in_n[s] + 1;
     last_t[s] := t;
-  elsif action = 5 | action = 6 then
-    s := action - 5;
+  elsif action >= 7 & action <= 9 then
+    s := action - 7;
     in_bound[s].age := 0; in_bound[s].time := 0; in_bound[s].stale := false;
-  elsif action = 7 then
+  elsif action = 10 then
     shots := shots + 1;
-    last_t[0] := 2; last_t[1] := 2;
+    for x: input_t do last_t[x] := 2; end;
     for i := 1 to RECORDS do
       if rec[i].status = S_LIVE then
         if rec[i].age < AGE_CAP then rec[i].age := rec[i].age + 1; end;
         if rec[i].age >= HALF then rec[i].disc := true; end;
       end;
     end;
-    for x: side_t do
+    for x: input_t do
       if in_bound[x].kind = K_BOUND & in_bound[x].age < HALF - 1 then
         in_bound[x].age := in_bound[x].age + 1;
       end;
     end;
     if bound.kind = K_BOUND & bound.age < AGE_CAP then bound.age := bound.age + 1; end;
     if prev.kind = K_RECORD & prev.age < AGE_CAP then prev.age := prev.age + 1; end;
-  elsif action = 8 then
+  elsif action = 11 then
     quiet := true;
-    for x: side_t do
+    for x: input_t do
       in_bound[x].kind := K_NONE; undefine in_bound[x].age;
       undefine in_bound[x].time; undefine in_bound[x].stale;
     end;
