@@ -100,7 +100,7 @@ S5     Nothing stops words entering a beam whose     medium    A disabled beam d
        order.                                                  then rises, and re-enabling waits for a
                                                                marker.
 C1     A beam whose link stops while its bit stays   high      A node takes the stale flag of a key that it  +test=dead_link (fails on     closed
-       in BEAM_MASK holds the other beams' records             buffers or holds as its bound from the key's  the RTL before the fix, 28
+       in BEAM_MASK holds the other beams' records             buffers or holds as its bound from the key's  the RTL before the fix, 29
        until they turn stale. A buffered record's              shot byte and the present shot, so that       records out of order;
        stale flag rises one cycle after the shot               every flag compared lags the shot by one      passes after it), model
        change and a node bound's two, so in that               cycle (rtl/merge/ttm_merge_node.sv, after     node_loop

@@ -8,7 +8,7 @@ CHECK_MODES    := func shift
 # Seconds a check session may take before it counts as failed
 CHECK_SECONDS  ?= 1800
 
-.PHONY: checks check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
+.PHONY: antenna-strict checks check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
 	check-tm2-spacing check-clock-slew check-scan-shift check-x-reset checks-faults
 
 checks: check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
@@ -148,6 +148,17 @@ check-tm2-spacing:
 		--stage "$(CHECK_STAGE_NAME)" > $(CHECKS)/tm2_spacing.log 2>&1; \
 		status=$$?; cat $(CHECKS)/tm2_spacing.log; exit $$status
 
+# The kit's antenna deck with the diode credit of a net taken from its
+# own diodes only, on the final chip GDS, where nets cross the
+# partitions' edges. A ratio up to 220 may stand. It runs apart from the
+# checks, since it takes about an hour.
+ANTENNA_SECONDS ?= 7200
+antenna-strict:
+	@mkdir -p $(CHECKS)/antenna_strict
+	@timeout $(ANTENNA_SECONDS) python3 scripts/antenna_strict.py --gds $(abspath $(TOP_FINAL_GDS)) --top ttm_top \
+		--out $(CHECKS)/antenna_strict --threads $(THREADS) > $(CHECKS)/antenna_strict.log 2>&1; \
+		status=$$?; cat $(CHECKS)/antenna_strict.log; exit $$status
+
 # Every constraints file of both levels is searched for a clock-path
 # slew limit, and each one found is measured at every corner.
 CHECK_SDCS = $(foreach level,ttm_top ttm_beam,$(foreach mode,$(CHECK_MODES),\
@@ -236,6 +247,9 @@ checks-faults: $(CHECK_TOP_VIEWS) $(CHECK_SCAN_MODELS)
 	$(call check_expect_miss,tm2_spacing,^stretches closer than 5 um .*FAIL,\
 		python3 scripts/check_tm2_spacing.py --def tests/cases/check_tm2_spacing_bad.def \
 		--lef $(PLATFORM)/lef/sg13g2_tech.lef --map $(PLATFORM)/sg13g2.map --top tm2_case --stage "seeded fault")
+	$(call check_expect_miss,antenna_strict,^FAIL +Ant.b_Metal2: ratio 251.5,\
+		python3 scripts/antenna_strict.py --gds none --top ttm_top --out $(CHECK_FAULTS_DIR)/antenna_strict \
+		--report tests/cases/antenna_strict_bad.lyrdb)
 	$(call check_expect_miss,clock_slew,^core_clk .*FAIL,\
 		python3 scripts/check_clock_slew.py --sdc ttm_beam func tests/cases/check_clock_slew_tight.sdc \
 		--corners slow --layout "$(call layout_check,,$(CHECK_SECONDS))" --log $(CHECK_FAULTS_DIR))
