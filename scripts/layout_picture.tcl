@@ -12,7 +12,7 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_1P_512x16_c2_bm_bist} {
 read_def $::env(PICTURE_DEF)
 
 # Cells, macros and pins, without the grid
-save_image -width 800 \
+save_image -width 560 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Misc/Instances/Blockages false} \
