@@ -144,6 +144,41 @@ repair_timing -setup -setup_margin $route_setup_margin
 unset_path_exceptions -setup -to $partition_scan_outputs
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
+
+# Legalizing the repair's cells in the crowded gap between the rows once
+# pushed a register 415 um from its leaf buffer, whose weak driver then
+# gave that clock pin 175 ps of slew at the typical corner, against
+# 150 ps. A leaf buffer that reaches that far takes a stronger kind, and
+# is legalized again.
+set leaf_reach 120
+set stronger 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [[$driver getMaster] getName] ne "sg13g2_buf_2"} {
+    continue
+  }
+  lassign [$driver getLocation] x0 y0
+  set reach 0
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set reach [expr {max($reach, abs($x - $x0) + abs($y - $y0))}]
+  }
+  if {[ord::dbu_to_microns $reach] > $leaf_reach} {
+    $driver setPlacementStatus PLACED
+    $driver swapMaster [$db findMaster sg13g2_buf_8]
+    incr stronger
+  }
+}
+puts "route: $stronger clock leaf buffers reaching over $leaf_reach um made sg13g2_buf_8"
+detailed_placement
 global_route -end_incremental
 report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 -format end -digits 3 \
   > $build/reports/route_global_setup.txt
