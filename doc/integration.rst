@@ -135,70 +135,130 @@ The check itself fails on the mismatch, the spread and the output window.
 The lanes' setup and hold slacks are judged by the flat timing check, and
 the report shows them so that it holds every margin of a pin.
 
-The table below gives each pin's least margin at both corners, from one
-hand-off run on the final layout.
+The table below gives each pin's least margin at each corner, slow
+being slow_1p08V_125C and fast fast_1p32V_m40C, from make handoff on the
+layout of the clean make signoff of commit aba35c7. Every pin passes at
+both corners. The least margins are those of the output pins against
+the out_fclk window at the slow corner.
 
-============  ===========  ===========  ===========  ===========  =======
-Pin           Slow figure  Slow margin  Fast figure  Fast margin  Verdict
-============  ===========  ===========  ===========  ===========  =======
-fe_lane0[0]   rise         +0.241       rise         +0.594       pass
-fe_lane0[1]   rise         +0.230       rise         +0.588       pass
-fe_lane0[2]   rise         +0.219       rise         +0.583       pass
-fe_lane0[3]   rise         +0.232       rise         +0.588       pass
-fe_lane0[4]   rise         +0.260       rise         +0.596       pass
-fe_lane0[5]   rise         +0.262       rise         +0.597       pass
-fe_lane0[6]   rise         +0.275       rise         +0.600       pass
-fe_lane0[7]   rise         +0.262       rise         +0.596       pass
-fe_valid0     rise         +0.236       rise         +0.590       pass
-link 0        spread       +0.444       spread       +0.564       pass
-fe_lane1[0]   rise         +0.621       rise         +0.743       pass
-fe_lane1[1]   rise         +0.611       rise         +0.742       pass
-fe_lane1[2]   rise         +0.634       rise         +0.750       pass
-fe_lane1[3]   rise         +0.641       rise         +0.753       pass
-fe_lane1[4]   rise         +0.638       rise         +0.751       pass
-fe_lane1[5]   rise         +0.638       rise         +0.750       pass
-fe_lane1[6]   rise         +0.640       rise         +0.753       pass
-fe_lane1[7]   rise         +0.630       rise         +0.749       pass
-fe_valid1     rise         +0.637       rise         +0.751       pass
-link 1        spread       +0.403       spread       +0.539       pass
-fe_lane2[0]   rise         +0.680       rise         +0.750       pass
-fe_lane2[1]   rise         +0.697       rise         +0.757       pass
-fe_lane2[2]   rise         +0.685       rise         +0.753       pass
-fe_lane2[3]   rise         +0.705       rise         +0.760       pass
-fe_lane2[4]   rise         +0.697       rise         +0.758       pass
-fe_lane2[5]   rise         +0.687       rise         +0.754       pass
-fe_lane2[6]   rise         +0.705       rise         +0.761       pass
-fe_lane2[7]   rise         +0.689       rise         +0.754       pass
-fe_valid2     rise         +0.700       rise         +0.759       pass
-link 2        spread       +0.418       spread       +0.544       pass
-fe_lane3[0]   rise         +0.409       rise         +0.669       pass
-fe_lane3[1]   rise         +0.385       rise         +0.660       pass
-fe_lane3[2]   rise         +0.472       rise         +0.674       pass
-fe_lane3[3]   rise         +0.468       rise         +0.673       pass
-fe_lane3[4]   rise         +0.469       rise         +0.673       pass
-fe_lane3[5]   rise         +0.458       rise         +0.669       pass
-fe_lane3[6]   rise         +0.460       rise         +0.670       pass
-fe_lane3[7]   rise         +0.455       rise         +0.668       pass
-fe_valid3     rise         +0.472       rise         +0.674       pass
-link 3        spread       +0.321       spread       +0.528       pass
-out_valid     fall early   +0.072       fall early   +0.377       pass
-out_data[0]   fall early   +0.064       fall early   +0.375       pass
-out_data[1]   fall early   +0.066       fall early   +0.375       pass
-out_data[2]   fall early   +0.068       fall early   +0.376       pass
-out_data[3]   fall early   +0.061       fall early   +0.372       pass
-out_data[4]   fall early   +0.071       fall early   +0.377       pass
-out_data[5]   fall early   +0.074       fall early   +0.378       pass
-out_data[6]   fall early   +0.081       fall early   +0.380       pass
-out_data[7]   fall early   +0.084       fall early   +0.381       pass
-out_data[8]   fall early   +0.152       fall early   +0.422       pass
-out_data[9]   fall early   +0.147       fall early   +0.420       pass
-out_data[10]  fall early   +0.152       fall early   +0.423       pass
-out_data[11]  fall early   +0.144       fall early   +0.420       pass
-out_data[12]  fall early   +0.136       fall early   +0.405       pass
-out_data[13]  fall early   +0.141       fall early   +0.407       pass
-out_data[14]  fall early   +0.144       fall early   +0.408       pass
-out_data[15]  rise late    +0.154       fall early   +0.425       pass
-============  ===========  ===========  ===========  ===========  =======
+============  ======  ============  ==========  ===========  =======
+Pin           Corner  Worst figure  Limit (ns)  Margin (ns)  Verdict
+============  ======  ============  ==========  ===========  =======
+fe_lane0[0]   slow    rise          0.8         +0.257       pass
+              fast    rise          0.8         +0.582       pass
+fe_lane0[1]   slow    rise          0.8         +0.274       pass
+              fast    rise          0.8         +0.588       pass
+fe_lane0[2]   slow    rise          0.8         +0.272       pass
+              fast    rise          0.8         +0.588       pass
+fe_lane0[3]   slow    rise          0.8         +0.257       pass
+              fast    rise          0.8         +0.582       pass
+fe_lane0[4]   slow    rise          0.8         +0.249       pass
+              fast    rise          0.8         +0.580       pass
+fe_lane0[5]   slow    rise          0.8         +0.233       pass
+              fast    rise          0.8         +0.573       pass
+fe_lane0[6]   slow    rise          0.8         +0.251       pass
+              fast    rise          0.8         +0.580       pass
+fe_lane0[7]   slow    rise          0.8         +0.251       pass
+              fast    rise          0.8         +0.580       pass
+fe_valid0     slow    rise          0.8         +0.257       pass
+              fast    rise          0.8         +0.582       pass
+link 0        slow    spread        0.6         +0.416       pass
+              fast    spread        0.6         +0.546       pass
+fe_lane1[0]   slow    rise          0.8         +0.712       pass
+              fast    rise          0.8         +0.778       pass
+fe_lane1[1]   slow    rise          0.8         +0.720       pass
+              fast    rise          0.8         +0.782       pass
+fe_lane1[2]   slow    rise          0.8         +0.710       pass
+              fast    rise          0.8         +0.776       pass
+fe_lane1[3]   slow    rise          0.8         +0.728       pass
+              fast    rise          0.8         +0.785       pass
+fe_lane1[4]   slow    fall          0.8         +0.732       pass
+              fast    fall          0.8         +0.782       pass
+fe_lane1[5]   slow    fall          0.8         +0.743       pass
+              fast    fall          0.8         +0.787       pass
+fe_lane1[6]   slow    fall          0.8         +0.739       pass
+              fast    fall          0.8         +0.785       pass
+fe_lane1[7]   slow    fall          0.8         +0.732       pass
+              fast    fall          0.8         +0.783       pass
+fe_valid1     slow    rise          0.8         +0.732       pass
+              fast    rise          0.8         +0.787       pass
+link 1        slow    spread        0.6         +0.441       pass
+              fast    spread        0.6         +0.558       pass
+fe_lane2[0]   slow    fall          0.8         +0.686       pass
+              fast    fall          0.8         +0.777       pass
+fe_lane2[1]   slow    fall          0.8         +0.673       pass
+              fast    fall          0.8         +0.771       pass
+fe_lane2[2]   slow    fall          0.8         +0.675       pass
+              fast    fall          0.8         +0.770       pass
+fe_lane2[3]   slow    fall          0.8         +0.617       pass
+              fast    fall          0.8         +0.742       pass
+fe_lane2[4]   slow    fall          0.8         +0.697       pass
+              fast    fall          0.8         +0.783       pass
+fe_lane2[5]   slow    fall          0.8         +0.698       pass
+              fast    fall          0.8         +0.783       pass
+fe_lane2[6]   slow    fall          0.8         +0.680       pass
+              fast    fall          0.8         +0.776       pass
+fe_lane2[7]   slow    fall          0.8         +0.684       pass
+              fast    fall          0.8         +0.778       pass
+fe_valid2     slow    fall          0.8         +0.680       pass
+              fast    fall          0.8         +0.772       pass
+link 2        slow    spread        0.6         +0.404       pass
+              fast    spread        0.6         +0.535       pass
+fe_lane3[0]   slow    rise          0.8         +0.581       pass
+              fast    rise          0.8         +0.730       pass
+fe_lane3[1]   slow    rise          0.8         +0.588       pass
+              fast    rise          0.8         +0.732       pass
+fe_lane3[2]   slow    rise          0.8         +0.568       pass
+              fast    rise          0.8         +0.722       pass
+fe_lane3[3]   slow    rise          0.8         +0.568       pass
+              fast    rise          0.8         +0.723       pass
+fe_lane3[4]   slow    rise          0.8         +0.576       pass
+              fast    rise          0.8         +0.725       pass
+fe_lane3[5]   slow    rise          0.8         +0.626       pass
+              fast    rise          0.8         +0.722       pass
+fe_lane3[6]   slow    rise          0.8         +0.627       pass
+              fast    rise          0.8         +0.723       pass
+fe_lane3[7]   slow    rise          0.8         +0.627       pass
+              fast    rise          0.8         +0.722       pass
+fe_valid3     slow    rise          0.8         +0.574       pass
+              fast    rise          0.8         +0.725       pass
+link 3        slow    spread        0.6         +0.424       pass
+              fast    spread        0.6         +0.569       pass
+out_valid     slow    fall early    1.0         +0.152       pass
+              fast    fall early    1.0         +0.422       pass
+out_data[0]   slow    fall early    1.0         +0.152       pass
+              fast    fall early    1.0         +0.420       pass
+out_data[1]   slow    fall early    1.0         +0.156       pass
+              fast    fall early    1.0         +0.422       pass
+out_data[2]   slow    fall early    1.0         +0.153       pass
+              fast    fall early    1.0         +0.420       pass
+out_data[3]   slow    fall early    1.0         +0.155       pass
+              fast    fall early    1.0         +0.421       pass
+out_data[4]   slow    fall early    1.0         +0.127       pass
+              fast    fall early    1.0         +0.406       pass
+out_data[5]   slow    fall early    1.0         +0.125       pass
+              fast    fall early    1.0         +0.406       pass
+out_data[6]   slow    fall early    1.0         +0.153       pass
+              fast    fall early    1.0         +0.421       pass
+out_data[7]   slow    fall early    1.0         +0.151       pass
+              fast    fall early    1.0         +0.420       pass
+out_data[8]   slow    fall early    1.0         +0.143       pass
+              fast    fall early    1.0         +0.438       pass
+out_data[9]   slow    fall early    1.0         +0.142       pass
+              fast    fall early    1.0         +0.437       pass
+out_data[10]  slow    fall early    1.0         +0.141       pass
+              fast    fall early    1.0         +0.437       pass
+out_data[11]  slow    fall early    1.0         +0.142       pass
+              fast    fall early    1.0         +0.438       pass
+out_data[12]  slow    fall early    1.0         +0.133       pass
+              fast    fall early    1.0         +0.435       pass
+out_data[13]  slow    fall early    1.0         +0.131       pass
+              fast    fall early    1.0         +0.434       pass
+out_data[14]  slow    fall early    1.0         +0.132       pass
+              fast    fall early    1.0         +0.434       pass
+out_data[15]  slow    fall early    1.0         +0.133       pass
+              fast    fall early    1.0         +0.434       pass
+============  ======  ============  ==========  ===========  =======
 
 
 2 Pads and supplies

@@ -31,6 +31,10 @@ beam, decaps, chain end    aa8239c   sign-off     +0.307      0         +0.086  
 top, lanes kept, decaps    999d602   route, flat  +0.058      0         +0.079     0         0 router    --
 top, second whole run      c4d202a   sign-off     +0.071      0         +0.059     0         fill only   704,105, core 9,051,070
 top, slew margin, fill     9017df1   sign-off     +0.033      0         +0.075     0         --          timing group only
+top, third whole run       9017df1   sign-off     +0.033      0         +0.075     0         clean       838,430, core 9,051,070
+beam, clean make signoff   f477b68   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,270
+top, clean make signoff    f477b68   sign-off     --          0         --         0         stopped     clock slew 174.9 ps, 1 pin
+top, leaf buffers          aba35c7   sign-off     +0.030      0         +0.064     0         --          timing group only
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
@@ -79,4 +83,20 @@ apart, record "Metal fill spacing and TopMetal1"). runs/ttm_top/
 signoff_excerpt.txt holds its verdict lines and failures. A 20% slew and
 load margin in design repair (fdace22) and fill 0.45 um apart (9017df1)
 fix both; on that layout the timing group passes (top_final_timing) and
-so do the own checks, but no whole run was made on it.
+so do the own checks.
+
+The third whole run (ttm_top_full3, layout of 9017df1) passed every
+physical check, drc among them after 87 minutes, and LVS, slack, clocks,
+electrical, crossings, equivalence, IR drop, power, bench, gatesim,
+coverage and mutants. It failed levels, since the merge node's RTL
+changed during the run, and record, whose figures had moved more than 2%
+from those of c4d202a with the decaps (cell area 838,430 against
+704,105 um2). The stricter antenna deck found no marker on its GDS (run
+antenna_present, 62 minutes).
+
+The merge node then changed for design review row C1 (records
+"Merge order with a dead link kept in mask" and "Scan pads of chains 1
+and 2 moved"). The first clean make signoff (f477b68) signed the
+partition off and failed the chip's clocks check on one register clock
+pin (record "Clock slew at a register far from leaf"); it was stopped
+before its drc ended. The fix (aba35c7) leads to the closing run below.

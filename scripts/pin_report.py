@@ -66,27 +66,20 @@ def main():
         for name in corners:
             writer.writerows(tables[name])
 
-    header = ["Pin"]
-    for name in corners:
-        header += [f"{name.capitalize()} figure", f"{name.capitalize()} margin"]
-    header.append("Verdict")
+    # One row per pin and corner, with the figure of least margin
+    header = ["Pin", "Corner", "Worst figure", "Limit (ns)", "Margin (ns)", "Verdict"]
     lines = []
     failures = 0
     for index, row in enumerate(tables[corners[0]]):
-        line = [row["pin"]]
-        failed = []
         for name in corners:
             other = tables[name][index]
-            line += [other["worst"], f"{float(other['margin_ns']):+.3f}"]
-            if other["verdict"] != "pass":
-                failed.append(name)
-        line.append("fail (" + ", ".join(failed) + ")" if failed else "pass")
-        failures += bool(failed)
-        lines.append(line)
+            lines.append([row["pin"] if name == corners[0] else "", name, other["worst"],
+                          f"{float(other['limit_ns']):.1f}", f"{float(other['margin_ns']):+.3f}", other["verdict"]])
+            failures += other["verdict"] != "pass"
 
     with open(args.rst, "w") as target:
         target.write(rst_table(header, lines))
-    print(f"pin_report: {len(lines)} pins and links, {failures} failing at some corner")
+    print(f"pin_report: {len(lines)} rows of pins and links by corner, {failures} failing")
 
 
 if __name__ == "__main__":
