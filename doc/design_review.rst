@@ -109,10 +109,11 @@ C1     A beam whose link stops while its bit stays   high      A node takes the 
                                                                while a beam falls silent in the mask.
 C2     The fill-space script repeats the kit's       medium    The script, its target, its fault case and    sign-off drc on the final     closed
        MnFil.b rule, which sign-off's drc decides.             its rows are removed.                         GDS (make signoff)
-C3     The partition's abstract has no antenna       medium    The flow places diodes at the partition       stricter antenna deck on the  see
-       values, so nets across its edge can break               pins. The stricter antenna deck runs on the   final chip GDS (run record    runs
-       the rule in the chip GDS while the router's             final chip GDS and its result is recorded.    "Antennas across the
-       check and sign-off's antenna check pass.                                                              partition edge")
+C3     The partition's abstract has no antenna       medium    The flow places diodes at the partition       make antenna-strict on the    closed
+       values, so nets across its edge can break               pins. The stricter antenna deck runs on the   final chip GDS of aba35c7,
+       the rule in the chip GDS while the router's             final chip GDS (make antenna-strict): no      0 markers (run record
+       check and sign-off's antenna check pass.                marker, so no net needed a fix.               "Antennas across the
+                                                                                                             partition edge")
 C4     The README's target table mixes the figures   medium    Every figure of the README, the checks'       make signoff from a clean     closed
        of three layouts, and the checks' README                README and the run table comes from one       build, runs/signoff.csv
        gives figures of misses since fixed.                    clean make signoff and names its commit.      recorded from it
@@ -126,8 +127,9 @@ C6     The specification gives the plan's die and    low       Built figures sta
 The bench runs also include +test=workload, which measures the output
 and input rates of the Pokhara-TTM specification, section 11.1. A row is
 closed when its covering runs pass. The bench runs passed in sign-off's
-bench check at commit 755bb8d (run top_bench5), and the models in
-make model after the port register was added. R8 and R9 closed when the
+bench check at commit 755bb8d (run top_bench5), and all eleven again in
+both sign-off runs of the clean make signoff of commit aba35c7, and the
+models in make model after the node's flag registers were modelled. R8 and R9 closed when the
 pin margin report (make check-pin-margins) passed on the routed top of
 commit 999d602 at both corners: every lane within 0.25 ns of its clock
 at slow (limit 0.8 ns), each link's spread within 0.19 ns (limit

@@ -67,11 +67,11 @@ number from the tied input beam_id[1:0].
 ========  ======  ===========================================  =================  ===========================  =============  ========
 Level     Copies  Contents                                     Planned cells      Built cells                  Signal layers  Supply
 ========  ======  ===========================================  =================  ===========================  =============  ========
-ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       26,343 (run ttm_top_full2)   Metal1 to      TopMetal2
+ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       @@SYNTH2@@   Metal1 to      TopMetal2
                   top merge, output FIFO and serializer, SPI                                                   TopMetal1
                   registers, BIST sequencer, reset and clock
                   wrappers
-ttm_beam  4       word decode, coarse extension, calibration,  about 13,000       14,529 (run ttm_beam_full4)  Metal1 to      TopMetal1
+ttm_beam  4       word decode, coarse extension, calibration,  about 13,000       14,679 (aba35c7)             Metal1 to      TopMetal1
                   tagging, range gates, drop policy, four                                                      Metal5
                   channel FIFOs, beam merge tree, beam
                   registers, BIST collar
@@ -959,29 +959,29 @@ while it still holds one.
 =====================
 
 The main planning estimates of this document are collected below, each
-beside the figure of the built design and the run that gave it. Figures
-from make checks are those of the README's target table, on the layout
-of commit 999d602, or those of the last figures in the Project checks,
-section 4, on the final top. Clock insertion there counts from the pad
-cell's outer pin. The plan's figures are kept as they were estimated.
+beside the figure of the built design. The built figures come from the
+clean make signoff of commit aba35c7: its sign-off runs ttm_beam and
+ttm_top, and make checks on its layout. Clock insertion there counts
+from the pad cell's outer pin. The plan's figures are kept as they were
+estimated.
 
-===============================================  ========================  ===================================================  =========
-Figure                                           Planning estimate         Built                                                Section
-===============================================  ========================  ===================================================  =========
-cells per partition                              about 13,000              14,529 (run ttm_beam_full4)                          2
-placed cell area per partition                   about 310,000 um2         317,772 um2 (run ttm_beam_full4)                     7.1
-partition core                                   about 1,460 x 1,171 um    1,451.04 x 1,186.92 um (run ttm_beam_full4)          7.1
-placed utilization of the partition              56%                       56.07% (make checks, layout 999d602)                 7.1
-top cells                                        about 17,000              26,343 (run ttm_top_full2)                           2
-die                                              3,740 x 3,300 um          3,966 x 3,589 um (run ttm_top_full2)                 7.2
-node loop at the slow corner                     about 4 ns                not measured                                         5.1
-core_clk insertion and skew                      5.15 ns, 0.7 ns           2.40 ns, 0.43 ns (make checks, layout 999d602)       8.1
-partition tree insertion and skew                2.4 ns, 0.3 ns            not measured                                         8.1
-lane capture margin at slow, setup and hold      0.32 ns, 0.72 ns          not measured                                         8.2
-output window, slow                              -0.70 to +0.78 ns         -0.892 to +0.818 ns (make checks, layout 999d602)    8.3
-output window, fast                              -0.52 to +0.35 ns         -0.638 to +0.311 ns (make checks, final top)         8.3
-longest scan chain                               about 2,500 flip-flops    2,918 flip-flops (make checks, final top)            10
-===============================================  ========================  ===================================================  =========
+===============================================  ========================  ===========================================  =========
+Figure                                           Planning estimate         Built (aba35c7)                              Section
+===============================================  ========================  ===========================================  =========
+cells per partition                              about 13,000              14,679 synthesized (sign-off ttm_beam)       2
+placed cell area per partition                   about 310,000 um2         319,616 um2 (sign-off ttm_beam)              7.1
+partition core                                   about 1,460 x 1,171 um    1,451.04 x 1,186.92 um (sign-off ttm_beam)   7.1
+placed utilization of the partition              56%                       56.18% (make checks)                         7.1
+top cells                                        about 17,000              @@SYNTH@@ synthesized (sign-off ttm_top)     2
+die                                              3,740 x 3,300 um          3,966 x 3,589 um (sign-off ttm_top)          7.2
+node loop at the slow corner                     about 4 ns                not measured                                 5.1
+core_clk insertion and skew                      5.15 ns, 0.7 ns           2.50 ns, 0.64 ns at slow (make checks)       8.1
+partition tree insertion and skew                2.4 ns, 0.3 ns            not measured                                 8.1
+lane capture margin at slow, setup and hold      0.32 ns, 0.72 ns          0.746 ns, 1.217 ns (make checks)             8.2
+output window, slow                              -0.70 to +0.78 ns         -0.875 to +0.809 ns (make checks)            8.3
+output window, fast                              -0.52 to +0.35 ns         -0.594 to +0.357 ns (make checks)            8.3
+longest scan chain                               about 2,500 flip-flops    2,919 flip-flops (make checks)               10
+===============================================  ========================  ===========================================  =========
 
 
 12.1 Top cells by unit
@@ -989,39 +989,42 @@ longest scan chain                               about 2,500 flip-flops    2,918
 
 The make target synth-units synthesizes the top twice on the same
 sources and beam view, once flat as the flow does and once with every
-module kept, and counts the kept run's cells by unit. Its flat run gives the netlist of
-run ttm_top_full2 unchanged, 26,383 cells with the 125 pad cells and the
-four beam views, which sign-off counts as 26,343. The table gives the
-units of the run with modules kept (make synth-units, RTL of run
-ttm_top_full2). Each unit holds the modules below it, so the receivers
-include lane evening and word assembly, the output path holds out_fclk's
-delay cells, and the rest is the glue of ttm_top itself.
+module kept, and counts the kept run's cells by unit. Its flat run on
+the RTL of commit aba35c7 gives 26,682 cells with the 125 pad cells and
+the four beam views, the netlist that the clean make signoff of that
+commit laid out, which sign-off counts as @@SYNTH@@. The table gives the
+units of the run with modules kept. Each unit holds the modules below
+it, so the receivers include lane evening and word assembly, the output
+path holds out_fclk's delay cells, and the rest is the glue of ttm_top
+itself.
 
 ==============================  ========  =========  ===========
 Unit                               Cells  Registers   Area (um2)
 ==============================  ========  =========  ===========
-receivers and link FIFOs           5,922      1,456      110,957
-shot unit                            645        330       19,161
-top merge and port buffers        12,690      2,093      199,588
-output FIFO and serializer         4,539      2,179      130,876
-SPI registers                      2,031        608       43,411
-BIST sequencer                       189         54        3,836
-reset control                         97         59        3,286
-rest of ttm_top                      314          0        2,834
-logic, total                      26,427      6,779      513,948
+receivers and link FIFOs           5,921      1,456      110,731
+shot unit                            649        330       19,168
+top merge and port buffers        12,922      2,093      202,432
+output FIFO and serializer         4,547      2,179      130,893
+SPI registers                      2,020        608       43,364
+BIST sequencer                       189         54        3,825
+reset control                         95         59        3,266
+rest of ttm_top                      352          0        3,210
+logic, total                      26,695      6,779      516,889
 pads                                 125          0    1,800,000
-beam views                             4          0    6,833,114
-total, modules kept               26,556      6,779    9,147,062
-total, flat                       26,383      6,779    9,145,853
+beam views                             4          0    6,834,256
+total, modules kept               26,824      6,779    9,151,144
+total, flat                       26,682      6,779    9,149,892
 ==============================  ========  =========  ===========
 
-Keeping the modules adds 173 cells and no register. Of these, 119 are
-buffers and inverters, and the other 54 are gates that the two runs
+Keeping the modules adds 142 cells and no register. Of these, 132 are
+buffers and inverters, and the other 10 are gates that the two runs
 build differently where logic meets a module border.
 
-The top's logic, 26,254 cells in the flat run, lies 9,254 cells (54%)
+The top's logic, 26,553 cells in the flat run, lies 9,553 cells (56%)
 above the estimate of 17,000, because its queues are flip-flops with
-multiplexed reads: the four port buffers (8,634 cells, 1,604 registers),
-the output FIFO of 32 records with the serializer that reads it (4,450
-cells, 2,153 registers) and the four link FIFOs (3,868 cells, 1,088
-registers) take 16,952 cells between them, nearly the whole estimate.
+multiplexed reads: the four port buffers (8,707 cells, 1,604 registers),
+the output FIFO of 32 records with the serializer that reads it (4,457
+cells, 2,153 registers) and the four link FIFOs (3,866 cells, 1,088
+registers) take 17,030 cells between them, the whole estimate. The top
+merge's share grew by 232 cells from the RTL at its freeze, when a node
+began to work out the stale flag of the key that it takes (section 5.4).
