@@ -67,7 +67,7 @@ number from the tied input beam_id[1:0].
 ========  ======  ===========================================  =================  ===========================  =============  ========
 Level     Copies  Contents                                     Planned cells      Built cells                  Signal layers  Supply
 ========  ======  ===========================================  =================  ===========================  =============  ========
-ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       @@SYNTH2@@   Metal1 to      TopMetal2
+ttm_top   1       pad ring, four link receivers, shot unit,    about 17,000       26,642 (aba35c7)             Metal1 to      TopMetal2
                   top merge, output FIFO and serializer, SPI                                                   TopMetal1
                   registers, BIST sequencer, reset and clock
                   wrappers
@@ -972,7 +972,7 @@ cells per partition                              about 13,000              14,67
 placed cell area per partition                   about 310,000 um2         319,616 um2 (sign-off ttm_beam)              7.1
 partition core                                   about 1,460 x 1,171 um    1,451.04 x 1,186.92 um (sign-off ttm_beam)   7.1
 placed utilization of the partition              56%                       56.18% (make checks)                         7.1
-top cells                                        about 17,000              @@SYNTH@@ synthesized (sign-off ttm_top)     2
+top cells                                        about 17,000              26,642 synthesized (sign-off ttm_top)        2
 die                                              3,740 x 3,300 um          3,966 x 3,589 um (sign-off ttm_top)          7.2
 node loop at the slow corner                     about 4 ns                not measured                                 5.1
 core_clk insertion and skew                      5.15 ns, 0.7 ns           2.50 ns, 0.64 ns at slow (make checks)       8.1
@@ -992,7 +992,7 @@ sources and beam view, once flat as the flow does and once with every
 module kept, and counts the kept run's cells by unit. Its flat run on
 the RTL of commit aba35c7 gives 26,682 cells with the 125 pad cells and
 the four beam views, the netlist that the clean make signoff of that
-commit laid out, which sign-off counts as @@SYNTH@@. The table gives the
+commit laid out, which sign-off counts as 26,642. The table gives the
 units of the run with modules kept. Each unit holds the modules below
 it, so the receivers include lane evening and word assembly, the output
 path holds out_fclk's delay cells, and the rest is the glue of ttm_top

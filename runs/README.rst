@@ -12,7 +12,7 @@ hold at the worse of slow and fast. Flow figures are the layout tool's
 own (estimated wires before routing, extracted after); sign-off figures
 are from the signoff command. Records of single runs are in
 runs/ttm_beam/ and runs/ttm_top/, and runs/signoff.csv holds the
-recorded figures of the last whole beam run.
+recorded figures of the closing make signoff of both levels.
 
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 Run                        Commit    Stage        WNS (ns)    TNS (ns)  Hold (ns)  Overflow  DRC         Area (um2, cells)
@@ -35,6 +35,8 @@ top, third whole run       9017df1   sign-off     +0.033      0         +0.075  
 beam, clean make signoff   f477b68   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,270
 top, clean make signoff    f477b68   sign-off     --          0         --         0         stopped     clock slew 174.9 ps, 1 pin
 top, leaf buffers          aba35c7   sign-off     +0.030      0         +0.064     0         --          timing group only
+beam, closing make signoff aba35c7   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,268
+top, closing make signoff  aba35c7   sign-off     +0.030      0         +0.064     0         clean       832,786, core 9,051,073
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
@@ -99,4 +101,12 @@ The merge node then changed for design review row C1 (records
 and 2 moved"). The first clean make signoff (f477b68) signed the
 partition off and failed the chip's clocks check on one register clock
 pin (record "Clock slew at a register far from leaf"); it was stopped
-before its drc ended. The fix (aba35c7) leads to the closing run below.
+before its drc ended. The fix (aba35c7) leads to the closing run.
+
+The closing run is one make signoff from a clean build of aba35c7 (127
+minutes on 8 threads). Both levels ended in SIGNOFF PASS, ttm_beam with
+29 checks and ttm_top with 30, its drc after 89 minutes, and every own
+check passed on its layout. runs/signoff.csv holds its figures, and the
+signoff_excerpt.txt files of both levels its verdict lines. The stricter
+antenna deck found no marker on its GDS (record "Antennas across the
+partition edge").
