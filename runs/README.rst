@@ -35,8 +35,8 @@ top, third whole run       9017df1   sign-off     +0.033      0         +0.075  
 beam, clean make signoff   f477b68   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,270
 top, clean make signoff    f477b68   sign-off     --          0         --         0         stopped     clock slew 174.9 ps, 1 pin
 top, leaf buffers          aba35c7   sign-off     +0.030      0         +0.064     0         --          timing group only
-beam, closing make signoff aba35c7   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,268
-top, closing make signoff  aba35c7   sign-off     +0.030      0         +0.064     0         clean       832,786, core 9,051,073
+beam, closing signoff      aba35c7   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,268
+top, closing signoff       aba35c7   sign-off     +0.030      0         +0.064     0         clean       832,786, core 9,051,073
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
