@@ -37,6 +37,8 @@ top, clean make signoff    f477b68   sign-off     --          0         --      
 top, leaf buffers          aba35c7   sign-off     +0.030      0         +0.064     0         --          timing group only
 beam, closing signoff      aba35c7   sign-off     +0.445      0         +0.077     0         clean       319,616, core 1,722,268
 top, closing signoff       aba35c7   sign-off     +0.030      0         +0.064     0         clean       832,786, core 9,051,073
+beam, release run          aba35c7   release      +0.445      0         +0.077     0         clean       record 16 of 16
+top, release run           aba35c7   release      +0.030      0         +0.064     0         clean       record 18 of 18
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
@@ -110,3 +112,10 @@ check passed on its layout. runs/signoff.csv holds its figures, and the
 signoff_excerpt.txt files of both levels its verdict lines. The stricter
 antenna deck found no marker on its GDS (record "Antennas across the
 partition edge").
+
+Release 1.0 rests on that layout. The release runs of both levels
+(signoff run --release, which compares every main figure with
+runs/signoff.csv) passed, ttm_beam with 30 checks and ttm_top with 31,
+its drc after 66 minutes. Their verdict lines are in the
+release_excerpt.txt files of both levels, and runs/handoff_manifest.txt
+lists the hand-off views built from the same layout.
