@@ -165,6 +165,7 @@ equiv-beam: $(BEAM)/place.odb
 -include scripts/checks.mk
 -include scripts/handoff.mk
 -include scripts/units.mk
+-include eco/eco.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

@@ -5,10 +5,14 @@
 """Writes design.json (ttm_top) and designs/ttm_beam.json from the RTL tree.
 
 The two files are generated and committed; run this script after adding or
-removing an RTL or bench file.
+removing an RTL or bench file. With --eco it writes instead
+designs/ttm_top_eco.json and designs/ttm_beam_eco.json, which read the
+patched copy that `make eco-source` leaves in build/eco/src, with the runs
+of its tb/runs.txt.
 """
 
 import json
+import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -31,7 +35,9 @@ BENCH_FILES = ["tb/ttm_ref_pkg.sv", "tb/ttm_tb_pkg.sv"] + sorted(
     str(p.relative_to(ROOT)) for p in (ROOT / "tb").glob("*.sv")
     if p.name not in ("ttm_ref_pkg.sv", "ttm_tb_pkg.sv", "ttm_tb.sv")
 ) + ["tb/ttm_tb.sv"]
-RUNS = [line.strip() for line in (ROOT / "tb/runs.txt").read_text().splitlines()
+ECO = "--eco" in sys.argv[1:]
+SOURCE = "build/eco/src/" if ECO else ""
+RUNS = [line.strip() for line in (ROOT / SOURCE / "tb/runs.txt").read_text().splitlines()
         if line.strip() and not line.startswith("#")]
 
 SRAMS = ["RM_IHPSG13_2P_512x32_c2_bm_bist", "RM_IHPSG13_1P_512x16_c2_bm_bist"]
@@ -47,7 +53,7 @@ def common(top, files, clocks, sdc, bench):
         "reset": {"port": "rst_n", "active": "low", "sync": False},
         "bench": bench,
         "spec": "doc/specification.rst",
-        "model": "tb/ttm_ref_pkg.sv",
+        "model": SOURCE + "tb/ttm_ref_pkg.sv",
         "macros": SRAMS + (["ttm_beam"] if top == "ttm_top" else []),
         "platform": "ihp-sg13g2",
         "flow": {"config": "Makefile", "sdc": sdc},
@@ -58,8 +64,8 @@ def common(top, files, clocks, sdc, bench):
 
 bench = {
     "top": "ttm_tb",
-    "files": BENCH_FILES,
-    "inc": ["tb"],
+    "files": [SOURCE + name for name in BENCH_FILES],
+    "inc": [SOURCE + "tb"],
     "data": [],
     "seconds": 40,
     "plusargs": RUNS,
@@ -70,15 +76,19 @@ top_clocks = [CORE_CLOCK] + [
     {"port": f"fe_clk{n}", "period_ns": 10.0, "target_ns": 10.0} for n in range(4)
 ] + [{"port": "rec_clk", "period_ns": 10.0, "target_ns": 10.0}]
 
-top = common("ttm_top", BEAM_FILES + TOP_FILES, top_clocks,
+top = common("ttm_top", [SOURCE + name for name in BEAM_FILES + TOP_FILES], top_clocks,
              ["constraints/ttm_top_func.sdc"], bench)
 
 beam_bench = dict(bench)
-beam_bench["files"] = TOP_FILES + BENCH_FILES
+beam_bench["files"] = [SOURCE + name for name in TOP_FILES + BENCH_FILES]
 beam_bench["instance"] = "dut.u_beam0"
-beam = common("ttm_beam", BEAM_FILES, [CORE_CLOCK],
+beam = common("ttm_beam", [SOURCE + name for name in BEAM_FILES], [CORE_CLOCK],
               ["constraints/ttm_beam_func.sdc"], beam_bench)
 
-(ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
 (ROOT / "designs").mkdir(exist_ok=True)
-(ROOT / "designs/ttm_beam.json").write_text(json.dumps(beam, indent=2) + "\n")
+if ECO:
+    (ROOT / "designs/ttm_top_eco.json").write_text(json.dumps(top, indent=2) + "\n")
+    (ROOT / "designs/ttm_beam_eco.json").write_text(json.dumps(beam, indent=2) + "\n")
+else:
+    (ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
+    (ROOT / "designs/ttm_beam.json").write_text(json.dumps(beam, indent=2) + "\n")
