@@ -173,14 +173,18 @@ equiv-beam: $(BEAM)/place.odb
 # The README's test command. Each sign-off run has its own folder.
 SIGNOFF_CI := build/signoff
 CI_CHECKS  := lock,design,bench,coverage,mutants
+# The 1.1 ECO's configurations read the patched copy of the sources
+CI_ECO_CHECKS := lock,design,bench
 
 .PHONY: ci ci-function ci-early
 
 ci: ci-function ci-flow equiv-beam ci-early
 
-ci-function:
+ci-function: eco-source
 	$(SIGNOFF) run signoff/ttm_beam.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_function
 	$(SIGNOFF) run signoff/ttm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_function
+	$(SIGNOFF) run signoff/ttm_beam_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_eco_function
+	$(SIGNOFF) run signoff/ttm_top_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_eco_function
 
 # Constraints of every level before routing: the placed beam, and the
 # synthesized top, which CI does not place
@@ -193,26 +197,31 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
-# Every level from its sources to GDS, one whole sign-off run at a
-# time, then the project's own checks. The partition is built first,
-# since the top reads its views and the top's sign-off reads its run.
-# The partition's sign-off runs while the chip is laid out, and the own
-# checks while the chip is signed off; their output follows when they
-# end. Every step runs even after one fails, so that one run shows every
-# miss, and the target fails at the end. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv.
+# Release 1.0 from its sources to the routed databases and the
+# partition's GDS and views, then the 1.1 ECO of each level to GDS, one
+# whole sign-off run at a time of the ECO levels, and the project's own
+# checks on the ECO layout. The partition's sign-off runs while the chip
+# is laid out, and the own checks and the stricter antenna deck while
+# the chip is signed off; their output follows when they end. Every step
+# runs even after one fails, so that one run shows every miss, and the
+# target fails at the end. SIGNOFF_FLAGS=--record renews the ECO levels'
+# rows of runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_CI); status=0; \
 	$(MAKE) gds-beam abstract-beam || status=1; \
-	$(SIGNOFF) run signoff/ttm_beam.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam \
-		> $(SIGNOFF_CI)/ttm_beam.log 2>&1 & beam=$$!; \
-	$(MAKE) gds-top || status=1; \
-	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam.log; \
-	$(MAKE) -k checks > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
-	$(SIGNOFF) run signoff/ttm_top.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top || status=1; \
+	$(MAKE) eco-beam || status=1; \
+	$(SIGNOFF) run signoff/ttm_beam_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam-eco \
+		> $(SIGNOFF_CI)/ttm_beam-eco.log 2>&1 & beam=$$!; \
+	$(MAKE) finish-top || status=1; \
+	$(MAKE) eco-top || status=1; \
+	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam-eco.log; \
+	$(MAKE) -k eco-checks > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) eco-antenna-strict THREADS=4 > $(SIGNOFF_CI)/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(SIGNOFF) run signoff/ttm_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top-eco || status=1; \
 	wait $$checks || status=1; cat $(SIGNOFF_CI)/checks.log; \
+	wait $$antenna || status=1; cat $(SIGNOFF_CI)/antenna_strict.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \
 	exit $$status
 

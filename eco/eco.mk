@@ -138,3 +138,37 @@ $(TOP_ECO)/ttm_top.gds: $(TOP_ECO)/gds.md5
 		> $(TOP_ECO)/gds_finish.log 2>&1
 
 eco-top: $(TOP_ECO)/ttm_top.gds $(TOP_ECO)/route_slow.spef $(TOP_ECO)/route_fast.spef $(TOP_ECO)/synth/synth.v
+
+# ----------------------------------------------------------------
+# Own checks on the ECO layout
+# ----------------------------------------------------------------
+# The checks of checks.mk, reading both ECO levels: the chip's final
+# files, the partition's netlist, database and corner parasitics, and
+# the partition views that the chip's ECO was timed with.
+ECO_CHECK_VARS = CHECKS=$(ECO)/checks TOP_STAGE=final \
+	TOP_FINAL_DEF=$(TOP_ECO)/final.def TOP_FINAL_NETLIST=$(TOP_ECO)/final.v \
+	TOP_FINAL_SPEF=$(TOP_ECO)/route_CORNER.spef TOP_FINAL_GDS=$(TOP_ECO)/ttm_top.gds \
+	TOP_BEAM_VIEWS=$(BEAM_ECO) CHECK_BEAM_RUN=$(BEAM_ECO) \
+	CHECK_BEAM_SPEF=$(BEAM_ECO)/route_CORNER.spef CHECK_BEAM_DB=$(BEAM_ECO)/eco.odb
+
+.PHONY: eco-checks eco-antenna-strict
+eco-checks: eco-top
+	$(MAKE) -k checks $(ECO_CHECK_VARS)
+
+eco-antenna-strict: eco-top
+	$(MAKE) antenna-strict $(ECO_CHECK_VARS)
+
+# ----------------------------------------------------------------
+# Pictures of the changed areas
+# ----------------------------------------------------------------
+ECO_PICTURE = $(PYTHON_EXE) scripts/eco_picture.py
+.PHONY: eco-pictures
+eco-pictures: doc/images/eco_ttm_beam.png doc/images/eco_ttm_top.png
+
+doc/images/eco_ttm_beam.png: $(BEAM_ECO)/final.def scripts/eco_picture.py
+	$(ECO_PICTURE) --def $< --png $@ $(foreach lef,$(filter-out %tech.lef,$(BEAM_LEFS)),--lef $(lef)) \
+		--cells 'eco_bist_clear_gate_1[0-9]' --registers 'g_fifo\[\d\]\.u_fifo\..*' --registers 'u_tree\..*count.*'
+
+doc/images/eco_ttm_top.png: $(TOP_ECO)/final.def scripts/eco_picture.py
+	$(ECO_PICTURE) --def $< --png $@ $(foreach lef,$(filter-out %tech.lef,$(TOP_ECO_LEFS)),--lef $(lef)) \
+		--cells 'eco_halt_clear_gate_7' --margin 12 --registers 'u_serializer\.out_data.*'
