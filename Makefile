@@ -180,7 +180,7 @@ CI_ECO_CHECKS := lock,design,bench
 
 ci: ci-function ci-flow equiv-beam ci-early
 
-ci-function: eco-source
+ci-function: eco-design-files
 	$(SIGNOFF) run signoff/ttm_beam.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_function
 	$(SIGNOFF) run signoff/ttm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_function
 	$(SIGNOFF) run signoff/ttm_beam_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_eco_function

@@ -122,14 +122,46 @@ C5     make signoff stops at the first failing       low       Every level's sig
 C6     The specification gives the plan's die and    low       Built figures stand beside the plan's, and    make synth-units              closed
        cell counts only, and does not show where               the top's synthesized cells are counted by
        the top lies above its estimate.                        unit (specification, section 12.1).
+E1     BIST started on disabled but undrained    high      While func_allow is low, the channel FIFOs'   +test=bist_queued (fails on   open
+       beams. The output link is behind, every                 pointers, level and epoch counts, the         the 1.0 RTL), sign-off of
+       channel FIFO holds words, and BIST starts               prefetch entry counts and the node buffer     ttm_beam-eco and
+       within 30 us of CTRL.enable being cleared.              counts are held at 0, so the queued words     ttm_top-eco
+       The FIFO's level and read stages keep                   are discarded without a count and every FIFO
+       moving, and after bist_en falls the level               is empty when bist_en falls (ECO of 206
+       left is read out of the BIST patterns as                gates in the partition).
+       records, stale records or counted drops.
+E2     After an output-path reset out_data keeps     low       The out_data registers take 0 while the       +test=resets (out_data is 0   open
+       the last beat, while the interface says it              serializer's halted register is set (ECO of   after each output-path
+       goes to 0. The bench checked out_data for               16 gates at the chip).                        reset; fails on the 1.0 RTL)
+       unknown values only.
+E3     The sign-off bench of release 1.0 ran ten     medium    The ECO configurations' design files are      CI and make signoff on the    open
+       runs: design.json was not written again               written from the patched copy's run list,     ECO configurations
+       after +test=dead_link joined the run list,              which holds +test=dead_link and
+       so the run that covers C1 never ran in                  +test=bist_queued.
+       sign-off or CI, while the documents said
+       that all eleven had.
+H1     The hand-off's slow and fast SPEF files are   medium    The slow SPEF carries maximum and the fast    make eco-handoff (distinct    open
+       one nominal extraction, and the partition's             SPEF minimum RC, as sign-off times them (the  files per corner in the
+       Liberty of every corner and the flat timing             nominal rules' capacitance times 1.12 and     manifest), make eco-checks
+       check read nominal parasitics too, so                   0.88). The partition's Liberty of each        (flat timing at both
+       integrators time setup and hold more                    corner and the flat timing check read the     corners)
+       optimistically than sign-off.                           matching file.
+T1     Chip control mutants survive at exactly the   medium    Each survivor gets a better test in the ECO   sign-off mutants of
+       70% bar (14 of 20), among them the top                  bench, or a reason shown in the bench's       ttm_top-eco and
+       root's bound_key update condition, a top                README, section 4.                            ttm_beam-eco
+       port buffer's room_popped, the prefetch's
+       stale age test and the serializer's
+       reset_ack.
 =====  ============================================  ========  ============================================  ============================  ======
 
 The bench runs also include +test=workload, which measures the output
 and input rates of the Pokhara-TTM specification, section 11.1. A row is
 closed when its covering runs pass. The bench runs passed in sign-off's
-bench check at commit 755bb8d (run top_bench5), and all eleven again in
-both sign-off runs of the clean make signoff of commit aba35c7, and the
-models in make model after the node's flag registers were modelled. R8 and R9 closed when the
+bench check at commit 755bb8d (run top_bench5), and ten of them again in
+both sign-off runs of the clean make signoff of commit aba35c7, whose
+design files lacked +test=dead_link (row E3). That run passed in the
+simulator on the same RTL outside sign-off. The models passed in make
+model after the node's flag registers were modelled. R8 and R9 closed when the
 pin margin report (make check-pin-margins) passed on the routed top of
 commit 999d602 at both corners: every lane within 0.25 ns of its clock
 at slow (limit 0.8 ns), each link's spread within 0.19 ns (limit

@@ -172,3 +172,16 @@ doc/images/eco_ttm_beam.png: $(BEAM_ECO)/final.def scripts/eco_picture.py
 doc/images/eco_ttm_top.png: $(TOP_ECO)/final.def scripts/eco_picture.py
 	$(ECO_PICTURE) --def $< --png $@ $(foreach lef,$(filter-out %tech.lef,$(TOP_ECO_LEFS)),--lef $(lef)) \
 		--cells 'eco_halt_clear_gate_7' --margin 12 --registers 'u_serializer\.out_data.*'
+
+# ----------------------------------------------------------------
+# Design files of the ECO configurations
+# ----------------------------------------------------------------
+# They must list the patched copy's files and runs. The check must fail
+# on a copy of the top's file that lacks its last run.
+.PHONY: eco-design-files
+eco-design-files: $(ECO_SRC)/ready
+	python3 scripts/design_files.py --eco --check
+	python3 -c "import json, sys; design = json.load(open('designs/ttm_top_eco.json')); \
+		design['bench']['plusargs'].pop(); json.dump(design, sys.stdout, indent=2)" > $(ECO)/design_missing_run.json
+	@! python3 scripts/design_files.py --eco --check --top-file $(ECO)/design_missing_run.json \
+		|| { echo "eco-design-files: the check passed a design file that lacks a run"; exit 1; }

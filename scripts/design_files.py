@@ -8,7 +8,9 @@ The two files are generated and committed; run this script after adding or
 removing an RTL or bench file. With --eco it writes instead
 designs/ttm_top_eco.json and designs/ttm_beam_eco.json, which read the
 patched copy that `make eco-source` leaves in build/eco/src, with the runs
-of its tb/runs.txt.
+of its tb/runs.txt. With --check it writes nothing and fails where a
+committed file differs from what it would write; --top-file names another
+file to compare in place of the top's.
 """
 
 import json
@@ -85,10 +87,23 @@ beam_bench["instance"] = "dut.u_beam0"
 beam = common("ttm_beam", [SOURCE + name for name in BEAM_FILES], [CORE_CLOCK],
               ["constraints/ttm_beam_func.sdc"], beam_bench)
 
-(ROOT / "designs").mkdir(exist_ok=True)
 if ECO:
-    (ROOT / "designs/ttm_top_eco.json").write_text(json.dumps(top, indent=2) + "\n")
-    (ROOT / "designs/ttm_beam_eco.json").write_text(json.dumps(beam, indent=2) + "\n")
+    outputs = {"designs/ttm_top_eco.json": top, "designs/ttm_beam_eco.json": beam}
 else:
-    (ROOT / "design.json").write_text(json.dumps(top, indent=2) + "\n")
-    (ROOT / "designs/ttm_beam.json").write_text(json.dumps(beam, indent=2) + "\n")
+    outputs = {"design.json": top, "designs/ttm_beam.json": beam}
+
+if "--check" in sys.argv[1:]:
+    top_name = next(iter(outputs))
+    if "--top-file" in sys.argv[1:]:
+        outputs[sys.argv[sys.argv.index("--top-file") + 1]] = outputs.pop(top_name)
+    stale = [name for name, content in outputs.items()
+             if not (ROOT / name).exists() or json.loads((ROOT / name).read_text()) != content]
+    for name in stale:
+        print(f"FAIL {name} differs from the sources; run scripts/design_files.py{' --eco' if ECO else ''}")
+    if stale:
+        sys.exit(1)
+    print("PASS design files agree with the sources: " + ", ".join(outputs))
+else:
+    (ROOT / "designs").mkdir(exist_ok=True)
+    for name, content in outputs.items():
+        (ROOT / name).write_text(json.dumps(content, indent=2) + "\n")
