@@ -9,9 +9,10 @@ Pokhara-TTM integration notes
 Pokhara-TTM takes four 8-lane source-synchronous TDC links and sends one
 time-ordered stream of 64-bit records over a 16-lane output link, with
 SPI for control. It is a single IHP SG13G2 die of 3.966 x 3.589 mm with
-its seal ring (run ttm_top_full2), with a full pad ring. The pins,
-registers and transfers are specified in the Pokhara-TTM interface
-specification, and the implementation in the Pokhara-TTM specification.
+its seal ring (run ttm_top_full2 of release 1.0, unchanged in release
+1.1), with a full pad ring. The pins, registers and transfers are
+specified in the Pokhara-TTM interface specification, and the
+implementation in the Pokhara-TTM specification.
 
 
 1 Hand-off views
@@ -22,7 +23,10 @@ into one folder (``build/handoff``, or the one that ``HANDOFF`` names).
 Each level has a folder of its own, the pin reports lie beside them, and
 ``manifest.txt`` gives the size and SHA-256 sum of every file. Session
 logs and intermediate files are kept in ``work``, which the manifest
-leaves out. The views are listed below.
+leaves out. Release 1.0's views come from ``make handoff`` on the routed
+layout of both levels, and release 1.1's from ``make eco-handoff`` on the
+layout of its ECO, as section 1.4 describes. Both releases hand off the
+views listed below.
 
 =========  ===============================================  ===============================================
 View       ttm_beam                                         ttm_top
@@ -55,9 +59,9 @@ partition views differ from those of the partition run that it hands
 off. The netlists with supply pins are written from the routed database
 of each level (``write_verilog -include_pwr_gnd``).
 
-The platform's extraction rules hold a single RC corner, so the slow and
-fast SPEF of a level carry the same nominal wires, and the corner enters
-only through the libraries. The partition's final extraction serves as
+The platform's extraction rules hold a single RC corner. In release 1.0
+the slow and fast SPEF of a level carry the same nominal wires, and the
+corner enters only through the libraries. The partition's final extraction serves as
 its slow SPEF, and its fast SPEF is extracted again in a session of its
 own, which gives an identical file. The chip's SPEF files are those of
 its final extraction. No typical SPEF is handed off, since the flow
@@ -135,11 +139,12 @@ The check itself fails on the mismatch, the spread and the output window.
 The lanes' setup and hold slacks are judged by the flat timing check, and
 the report shows them so that it holds every margin of a pin.
 
-The table below gives each pin's least margin at each corner, slow
-being slow_1p08V_125C and fast fast_1p32V_m40C, from make handoff on the
-layout of the clean make signoff of commit aba35c7. Every pin passes at
-both corners. The least margins are those of the output pins against
-the out_fclk window at the slow corner.
+The table below gives each pin's least margin at each corner in release
+1.0, slow being slow_1p08V_125C and fast fast_1p32V_m40C, from make
+handoff on the layout of the clean make signoff of commit aba35c7
+(``pin_margins.rst`` in ``build/handoff``). Every pin passes at both
+corners. The least margins are those of the output pins against the
+out_fclk window at the slow corner.
 
 ============  ======  ============  ==========  ===========  =======
 Pin           Corner  Worst figure  Limit (ns)  Margin (ns)  Verdict
@@ -260,6 +265,210 @@ out_data[15]  slow    fall early    1.0         +0.133       pass
               fast    fall early    1.0         +0.434       pass
 ============  ======  ============  ==========  ===========  =======
 
+The table below gives the same for release 1.1, from make eco-handoff on
+the ECO layout of commit 743df7d (``pin_margins.rst`` in
+``build/eco/handoff``), with both levels read through their slow and
+fast SPEF of section 1.4.
+Every pin passes at both corners. The least margin is again that of
+out_data[5] against the out_fclk window at the slow corner, +0.114 ns
+against +0.125 ns in release 1.0.
+
+============  ======  ============  ==========  ===========  =======
+Pin           Corner  Worst figure  Limit (ns)  Margin (ns)  Verdict
+============  ======  ============  ==========  ===========  =======
+fe_lane0[0]   slow    rise          0.8         +0.216       pass
+              fast    rise          0.8         +0.599       pass
+fe_lane0[1]   slow    rise          0.8         +0.235       pass
+              fast    rise          0.8         +0.605       pass
+fe_lane0[2]   slow    rise          0.8         +0.233       pass
+              fast    rise          0.8         +0.604       pass
+fe_lane0[3]   slow    rise          0.8         +0.216       pass
+              fast    rise          0.8         +0.599       pass
+fe_lane0[4]   slow    rise          0.8         +0.209       pass
+              fast    rise          0.8         +0.597       pass
+fe_lane0[5]   slow    rise          0.8         +0.190       pass
+              fast    rise          0.8         +0.592       pass
+fe_lane0[6]   slow    rise          0.8         +0.211       pass
+              fast    rise          0.8         +0.597       pass
+fe_lane0[7]   slow    rise          0.8         +0.211       pass
+              fast    rise          0.8         +0.598       pass
+fe_valid0     slow    rise          0.8         +0.216       pass
+              fast    rise          0.8         +0.599       pass
+link 0        slow    spread        0.6         +0.415       pass
+              fast    spread        0.6         +0.547       pass
+fe_lane1[0]   slow    rise          0.8         +0.693       pass
+              fast    rise          0.8         +0.786       pass
+fe_lane1[1]   slow    rise          0.8         +0.702       pass
+              fast    fall          0.8         +0.789       pass
+fe_lane1[2]   slow    rise          0.8         +0.690       pass
+              fast    rise          0.8         +0.784       pass
+fe_lane1[3]   slow    rise          0.8         +0.711       pass
+              fast    fall          0.8         +0.786       pass
+fe_lane1[4]   slow    rise          0.8         +0.738       pass
+              fast    fall          0.8         +0.776       pass
+fe_lane1[5]   slow    rise          0.8         +0.729       pass
+              fast    fall          0.8         +0.780       pass
+fe_lane1[6]   slow    rise          0.8         +0.736       pass
+              fast    fall          0.8         +0.779       pass
+fe_lane1[7]   slow    rise          0.8         +0.745       pass
+              fast    fall          0.8         +0.777       pass
+fe_valid1     slow    rise          0.8         +0.715       pass
+              fast    fall          0.8         +0.784       pass
+link 1        slow    spread        0.6         +0.436       pass
+              fast    spread        0.6         +0.560       pass
+fe_lane2[0]   slow    fall          0.8         +0.711       pass
+              fast    fall          0.8         +0.767       pass
+fe_lane2[1]   slow    fall          0.8         +0.696       pass
+              fast    fall          0.8         +0.762       pass
+fe_lane2[2]   slow    fall          0.8         +0.698       pass
+              fast    fall          0.8         +0.760       pass
+fe_lane2[3]   slow    fall          0.8         +0.641       pass
+              fast    fall          0.8         +0.733       pass
+fe_lane2[4]   slow    fall          0.8         +0.723       pass
+              fast    fall          0.8         +0.772       pass
+fe_lane2[5]   slow    fall          0.8         +0.723       pass
+              fast    fall          0.8         +0.772       pass
+fe_lane2[6]   slow    fall          0.8         +0.704       pass
+              fast    fall          0.8         +0.766       pass
+fe_lane2[7]   slow    fall          0.8         +0.708       pass
+              fast    fall          0.8         +0.768       pass
+fe_valid2     slow    fall          0.8         +0.704       pass
+              fast    fall          0.8         +0.762       pass
+link 2        slow    spread        0.6         +0.400       pass
+              fast    spread        0.6         +0.537       pass
+fe_lane3[0]   slow    rise          0.8         +0.548       pass
+              fast    rise          0.8         +0.744       pass
+fe_lane3[1]   slow    rise          0.8         +0.555       pass
+              fast    rise          0.8         +0.746       pass
+fe_lane3[2]   slow    rise          0.8         +0.532       pass
+              fast    rise          0.8         +0.738       pass
+fe_lane3[3]   slow    rise          0.8         +0.532       pass
+              fast    rise          0.8         +0.738       pass
+fe_lane3[4]   slow    rise          0.8         +0.542       pass
+              fast    rise          0.8         +0.741       pass
+fe_lane3[5]   slow    rise          0.8         +0.591       pass
+              fast    rise          0.8         +0.739       pass
+fe_lane3[6]   slow    rise          0.8         +0.592       pass
+              fast    rise          0.8         +0.740       pass
+fe_lane3[7]   slow    rise          0.8         +0.591       pass
+              fast    rise          0.8         +0.739       pass
+fe_valid3     slow    rise          0.8         +0.539       pass
+              fast    rise          0.8         +0.740       pass
+link 3        slow    spread        0.6         +0.423       pass
+              fast    spread        0.6         +0.571       pass
+out_valid     slow    fall early    1.0         +0.143       pass
+              fast    fall early    1.0         +0.425       pass
+out_data[0]   slow    fall early    1.0         +0.141       pass
+              fast    fall early    1.0         +0.424       pass
+out_data[1]   slow    fall early    1.0         +0.147       pass
+              fast    fall early    1.0         +0.425       pass
+out_data[2]   slow    fall early    1.0         +0.143       pass
+              fast    fall early    1.0         +0.424       pass
+out_data[3]   slow    fall early    1.0         +0.145       pass
+              fast    fall early    1.0         +0.424       pass
+out_data[4]   slow    fall early    1.0         +0.117       pass
+              fast    fall early    1.0         +0.409       pass
+out_data[5]   slow    fall early    1.0         +0.114       pass
+              fast    fall early    1.0         +0.409       pass
+out_data[6]   slow    fall early    1.0         +0.144       pass
+              fast    fall early    1.0         +0.424       pass
+out_data[7]   slow    fall early    1.0         +0.142       pass
+              fast    fall early    1.0         +0.423       pass
+out_data[8]   slow    fall early    1.0         +0.132       pass
+              fast    fall early    1.0         +0.438       pass
+out_data[9]   slow    fall early    1.0         +0.131       pass
+              fast    fall early    1.0         +0.438       pass
+out_data[10]  slow    fall early    1.0         +0.130       pass
+              fast    fall early    1.0         +0.437       pass
+out_data[11]  slow    fall early    1.0         +0.131       pass
+              fast    fall early    1.0         +0.438       pass
+out_data[12]  slow    fall early    1.0         +0.123       pass
+              fast    fall early    1.0         +0.435       pass
+out_data[13]  slow    fall early    1.0         +0.122       pass
+              fast    fall early    1.0         +0.434       pass
+out_data[14]  slow    fall early    1.0         +0.123       pass
+              fast    fall early    1.0         +0.434       pass
+out_data[15]  slow    fall early    1.0         +0.123       pass
+              fast    fall early    1.0         +0.434       pass
+============  ======  ============  ==========  ===========  =======
+
+1.4 Release 1.1 views
+---------------------
+
+Release 1.1 is a functional ECO made on the routed databases of release
+1.0. ``make eco-handoff`` builds its views into ``build/eco/handoff``
+with the steps of sections 1.1 to 1.3, from the ECO's database, final
+files and views of each level. How each view of release 1.1 is made is
+listed below.
+
+=========  =============================================  =============================================
+View       ttm_beam                                       ttm_top
+=========  =============================================  =============================================
+GDS        ECO layout, copied                             ECO layout with the seal ring and fill,
+                                                          copied
+LEF        the ECO's own, copied                          written from the ECO database in the slow
+                                                          corner's session
+Liberty    the ECO's own, copied, each corner written     written from the ECO database, one corner a
+           in a session of its own on that corner's       session, on the chip's SPEF and the
+           SPEF                                           partition's Liberty view of that corner
+netlist    the ECO's final Verilog, copied, and a copy    the ECO's final Verilog, copied, and a copy
+           with supply pins from the ECO database         with supply pins from the ECO database
+SPEF       the ECO's extraction, scaled for slow and      the ECO's extraction without the bond pads,
+           fast                                           scaled for slow and fast
+SDC        written on the ECO database with the slow      written on the ECO database with the slow
+           and fast SPEF, read back at both corners       and fast SPEF, read back at both corners
+reports    none                                           pin order from the ECO's final DEF, pin
+                                                          margins on the ECO's netlists and the slow
+                                                          and fast SPEF of both levels
+=========  =============================================  =============================================
+
+Each level's ECO extracts its routed wires once with the platform's
+nominal rules, the chip with its bond pads off the port nets as in
+release 1.0. Sign-off times setup with maximum and hold with minimum RC,
+which on this platform are the nominal rules with the capacitance scaled
+by 1.12 and 0.88 (the ``*C_UNIT`` lines of sign-off's own corner files).
+The slow SPEF of each level is therefore the nominal extraction with
+``*C_UNIT 1.12 PF`` and the fast SPEF the same with ``*C_UNIT 0.88 PF``.
+Resistance is left nominal in both, as in sign-off's files. The chip's
+Liberty sessions read the chip's file of their corner, where those of
+release 1.0 extracted the nominal wires themselves. The typical session
+reads the nominal extraction, which is not handed off. ``make eco-handoff`` fails unless the slow and fast SPEF of
+both levels carry these units.
+
+1.5 Changes in release 1.1
+--------------------------
+
+The changes that an integrator of release 1.0 sees in release 1.1 are
+listed below.
+
+=================  ===========================================================
+Change             Seen by the integrator
+=================  ===========================================================
+Corner             The slow SPEF carries maximum and the fast SPEF minimum RC
+parasitics         at both levels, and each corner's Liberty view of the
+                   partition and of the chip is written on that corner's
+                   parasitics. In release 1.0 both files held the nominal
+                   wires, so setup and hold timed with its views were
+                   optimistic against sign-off by the wire share of each
+                   path.
+BIST               While BIST runs, the words queued in a beam's channel
+                   FIFOs, prefetch buffers and node buffers are discarded
+                   without a count, so the FIFOs are empty when bist_en
+                   falls. Words that had reached the chip's port buffers, top
+                   merge and output FIFO before the start are sent normally.
+                   In release 1.0 the queued words survived BIST, and the
+                   FIFO level left was then read out of the BIST patterns
+                   as records.
+Output path halt   out_data reads 0 from an edge after the output path halts.
+                   In release 1.0 out_data kept the last beat.
+=================  ===========================================================
+
+The pin order, the LEF views of both levels, the partition's SDC files
+and the chip's shift mode SDC of release 1.1 are identical to release
+1.0's, as the SHA-256 sums of the two hand-off manifests show
+(``runs/handoff_manifest.txt`` and ``runs/handoff_manifest_1v1.txt``).
+Every other view differs.
+
 
 2 Pads and supplies
 ===================
@@ -304,7 +513,7 @@ The core ring is fed from VDD and VSS pads on all four edges, and the
 partitions take their supply from the top grid. There is one IOVDD and
 IOVSS pair for every four outputs, and at least one on every edge. The
 chip draws 122.5 mW in the bench workload, by sign-off's power estimate
-(run ttm_top_full2).
+of release 1.0 (run ttm_top_full2).
 
 2.3 Board load
 --------------

@@ -10,7 +10,7 @@ HANDOFF_WORK  = $(HANDOFF)/work
 CHECK_SECONDS ?= 1800
 STA ?= sta
 
-.PHONY: handoff handoff-partition
+.PHONY: handoff handoff-partition handoff-corner-check eco-handoff
 
 # The pin margin check writes its table beside its logs.
 check-pin-margins: export CHECK_OUT = $(CHECKS)
@@ -21,10 +21,35 @@ check-pin-margins: export CHECK_OUT = $(CHECKS)
 # The views are made from the final files of both levels as they stand;
 # make never rebuilds a level for them. A content stamp of those files
 # reruns every step once any of them changes.
-HANDOFF_INPUTS = $(TOP)/route.odb $(TOP)/final.def $(TOP)/final.v $(TOP)/route_slow.spef $(TOP)/route_fast.spef \
-	$(TOP)/ttm_top.gds $(BEAM)/route.odb $(BEAM)/final.v $(BEAM)/route.spef $(BEAM)/ttm_beam.gds \
-	$(BEAM)/ttm_beam.lef $(foreach corner,$(BEAM_CORNERS),$(BEAM)/ttm_beam_$(corner).lib) \
-	$(wildcard constraints/*.sdc) $(BEAM_SETTINGS) $(TOP_FLOW)/settings.tcl
+
+# Release 1.0 unless set otherwise (eco-handoff sets those of 1.1). In a
+# SPEF name, CORNER stands for the corner.
+HANDOFF_BEAM_RUN  ?= $(BEAM)
+HANDOFF_BEAM_DB   ?= route.odb
+HANDOFF_BEAM_SPEF ?= $(HANDOFF_BEAM_RUN)/route.spef
+HANDOFF_TOP_RUN   ?= $(TOP)
+HANDOFF_TOP_DB    ?= route.odb
+HANDOFF_TOP_SPEF  ?= $(HANDOFF_TOP_RUN)/route_CORNER.spef
+# Partition corners extracted again from its database instead of copied
+HANDOFF_BEAM_EXTRACT ?= fast
+# Parasitics of the chip's Liberty views. Left empty, each session
+# extracts the nominal wires itself.
+HANDOFF_TOP_LIB_SPEF ?=
+
+handoff_corner = $(subst CORNER,$(2),$(1))
+# Each input once
+handoff_unique = $(if $(1),$(firstword $(1)) $(call handoff_unique,$(filter-out $(firstword $(1)),$(1))))
+HANDOFF_DB_ttm_beam = $(HANDOFF_BEAM_RUN)/$(HANDOFF_BEAM_DB)
+HANDOFF_DB_ttm_top  = $(HANDOFF_TOP_RUN)/$(HANDOFF_TOP_DB)
+
+HANDOFF_INPUTS = $(call handoff_unique,$(HANDOFF_DB_ttm_top) $(HANDOFF_TOP_RUN)/final.def $(HANDOFF_TOP_RUN)/final.v \
+	$(foreach corner,slow fast,$(call handoff_corner,$(HANDOFF_TOP_SPEF),$(corner))) $(HANDOFF_TOP_RUN)/ttm_top.gds \
+	$(HANDOFF_DB_ttm_beam) $(HANDOFF_BEAM_RUN)/final.v \
+	$(foreach corner,slow fast,$(call handoff_corner,$(HANDOFF_BEAM_SPEF),$(corner))) \
+	$(HANDOFF_BEAM_RUN)/ttm_beam.gds $(HANDOFF_BEAM_RUN)/ttm_beam.lef \
+	$(foreach corner,$(BEAM_CORNERS),$(HANDOFF_BEAM_RUN)/ttm_beam_$(corner).lib) \
+	$(foreach corner,slow typ fast,$(call handoff_corner,$(HANDOFF_TOP_LIB_SPEF),$(corner))) \
+	$(wildcard constraints/*.sdc) $(BEAM_SETTINGS) $(TOP_FLOW)/settings.tcl)
 
 $(HANDOFF_WORK)/inputs.md5: FORCE | handoff-partition
 	@mkdir -p $(@D)
@@ -32,14 +57,18 @@ $(HANDOFF_WORK)/inputs.md5: FORCE | handoff-partition
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # The chip holds the partition whose views are handed off.
+HANDOFF_BEAM_VIEWS ?= $(TOP_BEAM_VIEWS)
 handoff-partition:
-	@for view in $(TOP_BEAM_LEF) $(TOP_BEAM_LIB) $(TOP_BEAM_LIB_TYPICAL) $(TOP_BEAM_LIB_FAST) $(TOP_BEAM_GDS); do \
-		cmp -s $$view $(BEAM)/$$(basename $$view) \
-			|| { echo "handoff: the top's partition view $$view is not that of $(BEAM)"; exit 1; }; \
+	@for view in $(addprefix $(HANDOFF_BEAM_VIEWS)/,ttm_beam.lef $(foreach corner,$(BEAM_CORNERS),ttm_beam_$(corner).lib) \
+			ttm_beam.gds); do \
+		cmp -s $$view $(HANDOFF_BEAM_RUN)/$$(basename $$view) \
+			|| { echo "handoff: the top's partition view $$view is not that of $(HANDOFF_BEAM_RUN)"; exit 1; }; \
 	done
 
-# $(call handoff_layout,SCRIPT,LOG) runs one layout session
-handoff_layout = BEAM_VIEWS=$(TOP_BEAM_VIEWS) $(call layout,$(1)) > $(HANDOFF_WORK)/$(2).log 2>&1 \
+# $(call handoff_layout,SCRIPT,LOG,LEVEL) runs one layout session on the
+# level's database
+handoff_layout = HANDOFF_DB=$(HANDOFF_DB_$(3)) BEAM_VIEWS=$(HANDOFF_BEAM_VIEWS) $(call layout,$(1)) \
+	> $(HANDOFF_WORK)/$(2).log 2>&1 \
 	|| { tail -5 $(HANDOFF_WORK)/$(2).log; rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------
@@ -48,55 +77,64 @@ handoff_layout = BEAM_VIEWS=$(TOP_BEAM_VIEWS) $(call layout,$(1)) > $(HANDOFF_WO
 HANDOFF_BEAM_COPIES = ttm_beam.gds ttm_beam.lef $(foreach corner,$(BEAM_CORNERS),ttm_beam_$(corner).lib)
 $(addprefix $(HANDOFF_BEAM)/,$(HANDOFF_BEAM_COPIES)): $(HANDOFF_BEAM)/%: $(HANDOFF_WORK)/inputs.md5
 	@mkdir -p $(@D)
-	cp $(BEAM)/$* $@
+	cp $(HANDOFF_BEAM_RUN)/$* $@
 
 $(HANDOFF_BEAM)/ttm_beam.v: $(HANDOFF_WORK)/inputs.md5
 	@mkdir -p $(@D)
-	cp $(BEAM)/final.v $@
+	cp $(HANDOFF_BEAM_RUN)/final.v $@
 
-# The partition's final extraction serves the slow corner.
-$(HANDOFF_BEAM)/ttm_beam_slow.spef: $(HANDOFF_WORK)/inputs.md5
+# The partition's final extraction serves the corners that are not
+# extracted again (in 1.0 the slow one).
+HANDOFF_BEAM_COPIED_SPEFS = $(foreach corner,$(filter-out $(HANDOFF_BEAM_EXTRACT),slow fast),\
+	$(HANDOFF_BEAM)/ttm_beam_$(corner).spef)
+$(HANDOFF_BEAM_COPIED_SPEFS): $(HANDOFF_BEAM)/ttm_beam_%.spef: $(HANDOFF_WORK)/inputs.md5
 	@mkdir -p $(@D)
-	cp $(BEAM)/route.spef $@
+	cp $(call handoff_corner,$(HANDOFF_BEAM_SPEF),$*) $@
 
 $(HANDOFF_TOP)/ttm_top.gds: $(HANDOFF_WORK)/inputs.md5
 	@mkdir -p $(@D)
-	cp $(TOP)/ttm_top.gds $@
+	cp $(HANDOFF_TOP_RUN)/ttm_top.gds $@
 
 $(HANDOFF_TOP)/ttm_top.v: $(HANDOFF_WORK)/inputs.md5
 	@mkdir -p $(@D)
-	cp $(TOP)/final.v $@
+	cp $(HANDOFF_TOP_RUN)/final.v $@
 
 $(HANDOFF_TOP)/ttm_top_slow.spef $(HANDOFF_TOP)/ttm_top_fast.spef: $(HANDOFF_TOP)/ttm_top_%.spef: $(HANDOFF_WORK)/inputs.md5
 	@mkdir -p $(@D)
-	cp $(TOP)/route_$*.spef $@
+	cp $(call handoff_corner,$(HANDOFF_TOP_SPEF),$*) $@
 
 # ----------------------------------------------------------------
 # Netlists with supply pins, parasitics
 # ----------------------------------------------------------------
 $(HANDOFF)/%_pwr.v: $(HANDOFF_WORK)/inputs.md5 scripts/handoff_netlist.tcl
 	@mkdir -p $(@D)
-	HANDOFF_LEVEL=$(notdir $*) HANDOFF_OUT=$@ $(call handoff_layout,scripts/handoff_netlist.tcl,netlist_$(notdir $*))
+	HANDOFF_LEVEL=$(notdir $*) HANDOFF_OUT=$@ \
+		$(call handoff_layout,scripts/handoff_netlist.tcl,netlist_$(notdir $*),$(notdir $*))
 
-# The partition's fast corner in a session of its own
-$(HANDOFF_BEAM)/ttm_beam_fast.spef: $(HANDOFF_WORK)/inputs.md5 scripts/handoff_extract.tcl scripts/handoff_common.tcl
+# A partition corner extracted again, each in a session of its own
+ifneq ($(strip $(HANDOFF_BEAM_EXTRACT)),)
+$(foreach corner,$(HANDOFF_BEAM_EXTRACT),$(HANDOFF_BEAM)/ttm_beam_$(corner).spef): $(HANDOFF_BEAM)/ttm_beam_%.spef: \
+		$(HANDOFF_WORK)/inputs.md5 scripts/handoff_extract.tcl scripts/handoff_common.tcl
 	@mkdir -p $(@D)
-	HANDOFF_LEVEL=ttm_beam HANDOFF_CORNER=fast HANDOFF_OUT=$@ $(call handoff_layout,scripts/handoff_extract.tcl,extract_ttm_beam_fast)
+	HANDOFF_LEVEL=ttm_beam HANDOFF_CORNER=$* HANDOFF_OUT=$@ \
+		$(call handoff_layout,scripts/handoff_extract.tcl,extract_ttm_beam_$*,ttm_beam)
+endif
 
 # ----------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------
 HANDOFF_MODES := func shift
 HANDOFF_SDC_SCRIPTS = scripts/handoff_sdc.tcl scripts/handoff_common.tcl
-HANDOFF_SPEFS_ttm_beam = slow $(BEAM)/route.spef fast $(HANDOFF_BEAM)/ttm_beam_fast.spef
-HANDOFF_SPEFS_ttm_top  = slow $(TOP)/route_slow.spef fast $(TOP)/route_fast.spef
+HANDOFF_SPEFS_ttm_beam = $(foreach corner,slow fast,$(corner) $(if $(filter $(corner),$(HANDOFF_BEAM_EXTRACT)),\
+	$(HANDOFF_BEAM)/ttm_beam_$(corner).spef,$(call handoff_corner,$(HANDOFF_BEAM_SPEF),$(corner))))
+HANDOFF_SPEFS_ttm_top  = $(foreach corner,slow fast,$(corner) $(call handoff_corner,$(HANDOFF_TOP_SPEF),$(corner)))
 
 # $(call handoff_sdc,LEVEL,MODE) writes one mode's constraints as timed,
 # which must leave no helper behind
 define handoff_sdc
 	@mkdir -p $(@D)
 	HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_OUT=$@ HANDOFF_SPEFS="$(HANDOFF_SPEFS_$(1))" \
-		$(call handoff_layout,scripts/handoff_sdc.tcl,sdc_$(1)_$(2))
+		$(call handoff_layout,scripts/handoff_sdc.tcl,sdc_$(1)_$(2),$(1))
 	@! grep -nE '^source|/opt/signoff|at_mean_arrival|mean_clock_arrival' $@ \
 		|| { echo "handoff: $@ still calls a helper"; rm -f $@; exit 1; }
 endef
@@ -152,7 +190,7 @@ $(HANDOFF_WORK)/ttm_top_%.sdc.ok: $(HANDOFF_TOP)/ttm_top_%.sdc $(HANDOFF_TOP)/tt
 # Chip LEF and Liberty
 # ----------------------------------------------------------------
 # Each corner in a session of its own, the partitions by their own
-# Liberty views
+# Liberty views, the chip's wires from HANDOFF_TOP_LIB_SPEF where set
 HANDOFF_TOP_LIBS = $(foreach corner,$(BEAM_CORNERS),$(HANDOFF_TOP)/ttm_top_$(corner).lib)
 $(HANDOFF_TOP)/ttm_top.lef $(HANDOFF_TOP_LIBS) &: $(HANDOFF_WORK)/inputs.md5 scripts/handoff_abstract.tcl \
 		scripts/handoff_common.tcl
@@ -160,14 +198,15 @@ $(HANDOFF_TOP)/ttm_top.lef $(HANDOFF_TOP_LIBS) &: $(HANDOFF_WORK)/inputs.md5 scr
 	rm -f $(HANDOFF_TOP)/ttm_top.lef $(HANDOFF_TOP_LIBS)
 	for corner in slow typ fast; do \
 		HANDOFF_CORNER=$$corner HANDOFF_OUT=$(HANDOFF_TOP) HANDOFF_WORK=$(HANDOFF_WORK) \
-			$(call handoff_layout,scripts/handoff_abstract.tcl,abstract_ttm_top_$$corner); \
+			HANDOFF_SPEF=$(call handoff_corner,$(HANDOFF_TOP_LIB_SPEF),$$corner) \
+			$(call handoff_layout,scripts/handoff_abstract.tcl,abstract_ttm_top_$$corner,ttm_top); \
 	done
 
 # ----------------------------------------------------------------
 # Pin order and pin margins
 # ----------------------------------------------------------------
 $(HANDOFF)/pin_order.csv $(HANDOFF)/pin_order.rst &: $(HANDOFF_WORK)/inputs.md5 scripts/handoff_pins.py
-	python3 scripts/handoff_pins.py --def $(TOP)/final.def --lef $(PLATFORM)/lef/sg13g2_io.lef \
+	python3 scripts/handoff_pins.py --def $(HANDOFF_TOP_RUN)/final.def --lef $(PLATFORM)/lef/sg13g2_io.lef \
 		--lef $(PLATFORM)/lef/bondpad_70x70.lef --csv $(HANDOFF)/pin_order.csv --rst $(HANDOFF)/pin_order.rst
 
 # The check at both corners on the final top, whatever TOP_STAGE says. A
@@ -179,8 +218,8 @@ $(HANDOFF)/pin_margins.csv $(HANDOFF)/pin_margins.rst &: $(HANDOFF_WORK)/inputs.
 	@for corner in slow fast; do \
 		log=$(HANDOFF_WORK)/pin_margins_$$corner.log; \
 		CHECK_OUT=$(HANDOFF_WORK) CHECK_CORNER=$$corner CHECK_MODE=func CHECK_FAULTS= CHECK_TOP_STAGE=final \
-			CHECK_TOP_NETLIST=$(TOP)/final.v CHECK_TOP_SPEF=$(TOP)/route_CORNER.spef \
-			CHECK_BEAM_NETLIST=$(BEAM)/final.v CHECK_BEAM_SPEF=$(BEAM)/route.spef \
+			CHECK_TOP_NETLIST=$(HANDOFF_TOP_RUN)/final.v CHECK_TOP_SPEF=$(HANDOFF_TOP_SPEF) \
+			CHECK_BEAM_NETLIST=$(HANDOFF_BEAM_RUN)/final.v CHECK_BEAM_SPEF=$(HANDOFF_BEAM_SPEF) \
 			$(call layout_check,scripts/check_pin_margins.tcl,$(CHECK_SECONDS)) > $$log 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL) ' $$log; \
 		[ $$status -le 1 ] || { tail -5 $$log; exit 1; }; \
@@ -205,3 +244,26 @@ $(HANDOFF)/manifest.txt: $(HANDOFF_VIEWS) $(HANDOFF_SDC_CHECKS) scripts/handoff_
 
 handoff: $(HANDOFF)/manifest.txt
 	@echo "handoff: views in $(HANDOFF), listed in $(HANDOFF)/manifest.txt"
+
+# ----------------------------------------------------------------
+# Release 1.1
+# ----------------------------------------------------------------
+# The ECO's databases and final files, with the corner parasitics of
+# both levels copied and read by the chip's Liberty views, and the ECO
+# partition's own views. The ECO levels are never rebuilt from here.
+eco-handoff:
+	$(MAKE) handoff HANDOFF=$(ECO)/handoff HANDOFF_BEAM_VIEWS=$(BEAM_ECO) \
+		HANDOFF_BEAM_RUN=$(BEAM_ECO) HANDOFF_BEAM_DB=eco.odb HANDOFF_BEAM_SPEF=$(BEAM_ECO)/route_CORNER.spef \
+		HANDOFF_BEAM_EXTRACT= HANDOFF_TOP_RUN=$(TOP_ECO) HANDOFF_TOP_DB=eco.odb \
+		HANDOFF_TOP_SPEF=$(TOP_ECO)/route_CORNER.spef HANDOFF_TOP_LIB_SPEF=$(TOP_ECO)/route_CORNER.spef
+	$(MAKE) handoff-corner-check HANDOFF=$(ECO)/handoff
+
+# The slow and fast SPEF of each level carry the capacitance scaling of
+# sign-off's maximum and minimum RC.
+handoff-corner-check:
+	@for level in ttm_beam ttm_top; do \
+		grep -qxF '*C_UNIT $(RC_CAP_SLOW) PF' $(HANDOFF)/$$level/$${level}_slow.spef \
+			&& grep -qxF '*C_UNIT $(RC_CAP_FAST) PF' $(HANDOFF)/$$level/$${level}_fast.spef \
+			|| { echo "handoff: $$level SPEF not scaled $(RC_CAP_SLOW) at slow and $(RC_CAP_FAST) at fast"; exit 1; }; \
+	done
+	@echo "handoff: SPEF of both levels scaled $(RC_CAP_SLOW) at slow and $(RC_CAP_FAST) at fast"

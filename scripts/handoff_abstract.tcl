@@ -9,7 +9,7 @@ set out $::env(HANDOFF_OUT)
 # One corner a session, as for the partition's views
 set corner $::env(HANDOFF_CORNER)
 read_timing $corner
-read_db $build/route.odb
+read_db $::env(HANDOFF_DB)
 release_bond_pads
 
 # Constraints without the driving cells, which name the slow library
@@ -29,11 +29,15 @@ set ::clock_tree_built 1
 read_sdc $abstract_sdc
 set_propagated_clock [all_clocks]
 
-# The extraction reaches the timer only once its SPEF is read back
-source tools/layout_hooks.tcl
-extract_for_timing $platform/rcx_patterns.rules
-set spef $::env(HANDOFF_WORK)/${design}_abstract_$corner.spef
-write_spef $spef
+# The corner's parasitics where make names them, otherwise a nominal
+# extraction, which reaches the timer only once its SPEF is read back
+set spef $::env(HANDOFF_SPEF)
+if {$spef eq ""} {
+  source tools/layout_hooks.tcl
+  extract_for_timing $platform/rcx_patterns.rules
+  set spef $::env(HANDOFF_WORK)/${design}_abstract_$corner.spef
+  write_spef $spef
+}
 read_spef $spef
 write_timing_model -library_name ${design}_$corner_cells($corner) $out/${design}_$corner_cells($corner).lib
 if {$corner eq "slow"} {

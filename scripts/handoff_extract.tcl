@@ -6,7 +6,7 @@ set level  $::env(HANDOFF_LEVEL)
 set corner $::env(HANDOFF_CORNER)
 source flow/$level/settings.tcl
 read_timing $corner
-read_db $build/route.odb
+read_db $::env(HANDOFF_DB)
 source scripts/handoff_common.tcl
 release_bond_pads
 

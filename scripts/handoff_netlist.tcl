@@ -4,5 +4,5 @@
 
 set level $::env(HANDOFF_LEVEL)
 source flow/$level/settings.tcl
-read_db $build/route.odb
+read_db $::env(HANDOFF_DB)
 write_verilog -include_pwr_gnd $::env(HANDOFF_OUT)

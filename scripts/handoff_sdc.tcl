@@ -9,7 +9,7 @@ source flow/$level/settings.tcl
 
 # Slow and fast together, so that the helper's reference pins suit both
 read_timing {slow fast}
-read_db $build/route.odb
+read_db $::env(HANDOFF_DB)
 source scripts/handoff_common.tcl
 release_bond_pads
 foreach {corner spef} $::env(HANDOFF_SPEFS) {
