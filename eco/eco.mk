@@ -105,7 +105,10 @@ $(BEAM_ECO)/ttm_beam.lef: $(BEAM_ECO)/abstract.md5
 		ECO_BUILD=$(BEAM_ECO) CORNER=$$corner $(call layout,flow/ttm_beam/eco_abstract.tcl) \
 			> $(BEAM_ECO)/abstract_$$corner.log 2>&1 || exit 1; \
 	done
+# The chip's own rule covers them where it reads the ECO's views
+ifneq ($(TOP_BEAM_VIEWS),$(BEAM_ECO))
 $(foreach corner,$(BEAM_CORNERS),$(BEAM_ECO)/ttm_beam_$(corner).lib): $(BEAM_ECO)/ttm_beam.lef ;
+endif
 
 eco-beam: $(BEAM_ECO)/ttm_beam.gds $(BEAM_ECO)/ttm_beam.lef $(BEAM_ECO)/synth/synth.v
 
