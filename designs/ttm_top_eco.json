@@ -110,7 +110,8 @@
       "+test=model_cases +seed=8",
       "+test=epochs +seed=9",
       "+test=registers +seed=10",
-      "+test=dead_link +seed=11"
+      "+test=dead_link +seed=11",
+      "+test=bist_queued +seed=12"
     ],
     "timescale": "1ns/1ps"
   },
