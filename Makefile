@@ -178,7 +178,7 @@ CI_ECO_CHECKS := lock,design,bench
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function ci-flow equiv-beam ci-early
+ci: ci-function eco-bench-release ci-flow equiv-beam ci-early
 
 ci-function: eco-design-files
 	$(SIGNOFF) run signoff/ttm_beam.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_function

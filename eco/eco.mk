@@ -27,13 +27,35 @@ $(ECO_SRC)/ready: $(ECO_SRC)/source.md5
 	touch $@
 eco-source: $(ECO_SRC)/ready
 
-# The new bench on the release's RTL, where its new runs must fail
+# The new bench on the release's RTL, where its new checks must fail
 ECO_RELEASE_BENCH := $(ECO)/release_bench
 $(ECO_RELEASE_BENCH)/ready: $(ECO_SRC)/source.md5
 	rm -rf $(ECO_RELEASE_BENCH) && mkdir -p $(ECO_RELEASE_BENCH)
 	cp -r rtl tb $(ECO_RELEASE_BENCH)/
-	test ! -f eco/tb.patch || patch -s -p1 -d $(ECO_RELEASE_BENCH) --no-backup-if-mismatch < eco/tb.patch
+	patch -s -p1 -d $(ECO_RELEASE_BENCH) --no-backup-if-mismatch < eco/tb.patch
 	touch $@
+
+# The runs that hold the ECO's new checks, on the release's RTL (each
+# must end in BENCH FAIL, which the simulator's exit status does not
+# show) and on the patched RTL (each must pass)
+ECO_BENCH_RUNS := bist_queued:12 resets:3
+eco-bench-release: $(ECO_RELEASE_BENCH)/ready $(ECO_SRC)/ready
+	@mkdir -p $(ECO)/bench_release; status=0; \
+	for run in $(ECO_BENCH_RUNS); do \
+		test=$${run%%:*}; seed=$${run##*:}; \
+		for copy in release_bench src; do \
+			log=$(abspath $(ECO))/bench_release/$${test}_$$copy.log; \
+			( cd $(ECO)/$$copy && $(call simulate,ttm_tb,-f tb/files.f,$$seed,+test=$$test +seed=$$seed) ) > $$log 2>&1; \
+			result=$$?; verdict=$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1); \
+			echo "$$test on $$copy: exit $$result, $${verdict:-no verdict}"; \
+			if [ $$copy = release_bench ]; then \
+				echo "$$verdict" | grep -q '^BENCH FAIL' || status=1; \
+			else \
+				[ $$result -eq 0 ] && echo "$$verdict" | grep -q '^BENCH PASS' || status=1; \
+			fi; \
+		done; \
+	done; \
+	[ $$status -eq 0 ] || echo "eco-bench-release: a run did not end as expected"; exit $$status
 
 # ----------------------------------------------------------------
 # Synthesis of the patched RTL, the reference for equivalence
