@@ -202,7 +202,9 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # whole sign-off run at a time of the ECO levels, and the project's own
 # checks on the ECO layout. The partition's sign-off runs while the chip
 # is laid out, and the own checks and the stricter antenna deck while
-# the chip is signed off; their output follows when they end. Every step
+# the chip is signed off; their output follows when they end. Those two
+# call the checks without the layout targets, since two make processes
+# that check the same content stamps at once can collide. Every step
 # runs even after one fails, so that one run shows every miss, and the
 # target fails at the end. SIGNOFF_FLAGS=--record renews the ECO levels'
 # rows of runs/signoff.csv.
@@ -217,8 +219,8 @@ signoff:
 	$(MAKE) finish-top || status=1; \
 	$(MAKE) eco-top || status=1; \
 	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam-eco.log; \
-	$(MAKE) -k eco-checks > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) eco-antenna-strict THREADS=4 > $(SIGNOFF_CI)/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(MAKE) -k checks $(ECO_CHECK_VARS) > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) antenna-strict $(ECO_CHECK_VARS) THREADS=4 > $(SIGNOFF_CI)/antenna_strict.log 2>&1 & antenna=$$!; \
 	$(SIGNOFF) run signoff/ttm_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top-eco || status=1; \
 	wait $$checks || status=1; cat $(SIGNOFF_CI)/checks.log; \
 	wait $$antenna || status=1; cat $(SIGNOFF_CI)/antenna_strict.log; \
