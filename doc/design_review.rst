@@ -122,7 +122,7 @@ C5     make signoff stops at the first failing       low       Every level's sig
 C6     The specification gives the plan's die and    low       Built figures stand beside the plan's, and    make synth-units              closed
        cell counts only, and does not show where               the top's synthesized cells are counted by
        the top lies above its estimate.                        unit (specification, section 12.1).
-E1     BIST started on disabled but undrained    high      While func_allow is low, the channel FIFOs'   +test=bist_queued (fails on   open
+E1     BIST started on disabled but undrained        high      While func_allow is low, the channel FIFOs'   +test=bist_queued (fails on   closed
        beams. The output link is behind, every                 pointers, level and epoch counts, the         the 1.0 RTL), sign-off of
        channel FIFO holds words, and BIST starts               prefetch entry counts and the node buffer     ttm_beam-eco and
        within 30 us of CTRL.enable being cleared.              counts are held at 0, so the queued words     ttm_top-eco
@@ -130,29 +130,38 @@ E1     BIST started on disabled but undrained    high      While func_allow is l
        moving, and after bist_en falls the level               is empty when bist_en falls (ECO of 206
        left is read out of the BIST patterns as                gates in the partition).
        records, stale records or counted drops.
-E2     After an output-path reset out_data keeps     low       The out_data registers take 0 while the       +test=resets (out_data is 0   open
+E2     After an output-path reset out_data keeps     low       The out_data registers take 0 while the       +test=resets (out_data is 0   closed
        the last beat, while the interface says it              serializer's halted register is set (ECO of   after each output-path
        goes to 0. The bench checked out_data for               16 gates at the chip).                        reset; fails on the 1.0 RTL)
        unknown values only.
-E3     The sign-off bench of release 1.0 ran ten     medium    The ECO configurations' design files are      CI and make signoff on the    open
-       runs: design.json was not written again               written from the patched copy's run list,     ECO configurations
+E3     The sign-off bench of release 1.0 ran ten     medium    The ECO configurations' design files are      CI and make signoff on the    closed
+       runs: design.json was not written again                 written from the patched copy's run list,     ECO configurations
        after +test=dead_link joined the run list,              which holds +test=dead_link and
        so the run that covers C1 never ran in                  +test=bist_queued.
        sign-off or CI, while the documents said
        that all eleven had.
-H1     The hand-off's slow and fast SPEF files are   medium    The slow SPEF carries maximum and the fast    make eco-handoff (distinct    open
+H1     The hand-off's slow and fast SPEF files are   medium    The slow SPEF carries maximum and the fast    make eco-handoff (distinct    closed
        one nominal extraction, and the partition's             SPEF minimum RC, as sign-off times them (the  files per corner in the
        Liberty of every corner and the flat timing             nominal rules' capacitance times 1.12 and     manifest), make eco-checks
        check read nominal parasitics too, so                   0.88). The partition's Liberty of each        (flat timing at both
        integrators time setup and hold more                    corner and the flat timing check read the     corners)
        optimistically than sign-off.                           matching file.
-T1     Chip control mutants survive at exactly the   medium    Each survivor gets a better test in the ECO   sign-off mutants of
+T1     Chip control mutants survive at exactly the   medium    Each survivor gets a better test in the ECO   sign-off mutants of           closed
        70% bar (14 of 20), among them the top                  bench, or a reason shown in the bench's       ttm_top-eco and
        root's bound_key update condition, a top                README, section 4.                            ttm_beam-eco
        port buffer's room_popped, the prefetch's
        stale age test and the serializer's
        reset_ack.
 =====  ============================================  ========  ============================================  ============================  ======
+
+Rows E1 to E3, H1 and T1 closed with the clean make signoff of release
+1.1 (commit 1c3ccec), whose ECO levels passed sign-off with the ECO
+bench's twelve runs, and with make eco-bench-release, in which
++test=bist_queued and the resets run fail on the 1.0 RTL and pass on the
+patched RTL. T1 is closed by reasons rather than tests: the chip's
+mutant check still catches 14 of 20 control mutants, and each of the six
+survivors is shown equivalent or unobservable at the pins in the bench's
+README, section 4.2.
 
 The bench runs also include +test=workload, which measures the output
 and input rates of the Pokhara-TTM specification, section 11.1. A row is

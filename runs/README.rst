@@ -39,7 +39,31 @@ beam, closing signoff      aba35c7   sign-off     +0.445      0         +0.077  
 top, closing signoff       aba35c7   sign-off     +0.030      0         +0.064     0         clean       832,786, core 9,051,073
 beam, release run          aba35c7   release      +0.445      0         +0.077     0         clean       record 16 of 16
 top, release run           aba35c7   release      +0.030      0         +0.064     0         clean       record 18 of 18
+beam ECO, first sign-off   743df7d   sign-off     +0.446      0         +0.077     0         clean       243 cells added, 0 moved
+top ECO, timing and decks  743df7d   sign-off     +0.030      0         +0.064     0         clean       18 cells added, 0 moved
+beam-eco, make signoff     0c486f7   sign-off     +0.446      0         +0.077     0         clean       321,830, core 1,722,268
+top-eco, make signoff      0c486f7   sign-off     +0.030      0         +0.064     0         clean       832,949, core 9,051,073
+beam-eco, make signoff     1c3ccec   sign-off     +0.446      0         +0.077     0         clean       321,830, core 1,722,268
+top-eco, make signoff      1c3ccec   sign-off     +0.030      0         +0.064     0         clean       832,949, core 9,051,073
+beam-eco, release run      0c486f7   release      +0.446      0         +0.077     0         clean       record 16 of 16
+top-eco, release run       0c486f7   release      +0.030      0         +0.064     0         stopped     26 checks passed, then stopped
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
+
+Release 1.1 is a functional ECO on the routed 1.0 databases (records
+runs/ttm_beam/eco_1v1.rst and runs/ttm_top/eco_1v1.rst, bench record
+runs/ttm_top/bist_queued.rst). The first sign-off runs of the ECO
+layouts (743df7d) passed every check that they ran at both levels. The
+clean make signoff of 0c486f7 passed both ECO levels' sign-off and every
+own check, but its stricter antenna step stopped before the deck ran,
+since two make processes that it started at once rewrote the same
+content stamp. make signoff now calls those checks without the layout
+targets (1c3ccec), and the clean make signoff of that commit is the
+closing run of release 1.1. The release runs ran on the clean build of
+0c486f7, whose layout the later commits do not change. The partition's
+passed. The chip's ran beside the make signoff of 1c3ccec and was
+stopped after 26 passed checks, when the two top-level runs together
+left under 1.5 GB of memory, to keep the make signoff alive; it has
+still to run alone.
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
 1 ps into a FIFO SRAM data pin at the fast corner, on rst_n timed as an

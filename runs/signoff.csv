@@ -13,6 +13,20 @@ ttm_beam,setup_slack_ns,0.445242
 ttm_beam,synth_cells,14679
 ttm_beam,timed_endpoints,14664
 ttm_beam,wire_length_um,1.06655e+06
+ttm_beam-eco,bench_input_mhits_per_s,99.38
+ttm_beam-eco,bench_output_mrecords_per_s,24.99
+ttm_beam-eco,cell_area_um2,321826
+ttm_beam-eco,core_area_um2,1.72227e+06
+ttm_beam-eco,die_area_um2,1.73553e+06
+ttm_beam-eco,excepted_endpoints,0
+ttm_beam-eco,exceptions,5
+ttm_beam-eco,hold_slack_ns,0.076821
+ttm_beam-eco,period_ns,8.474
+ttm_beam-eco,power_mw,18.0243
+ttm_beam-eco,setup_slack_ns,0.445767
+ttm_beam-eco,synth_cells,14949
+ttm_beam-eco,timed_endpoints,14664
+ttm_beam-eco,wire_length_um,1.07906e+06
 ttm_top,bench_input_mhits_per_s,99.38
 ttm_top,bench_output_mrecords_per_s,24.99
 ttm_top,cell_area_um2,832786
@@ -29,3 +43,19 @@ ttm_top,setup_slack_ns,0.030397
 ttm_top,synth_cells,26642
 ttm_top,timed_endpoints,29802
 ttm_top,wire_length_um,4.19195e+06
+ttm_top-eco,bench_input_mhits_per_s,99.38
+ttm_top-eco,bench_output_mrecords_per_s,24.99
+ttm_top-eco,cell_area_um2,832949
+ttm_top-eco,core_area_um2,9.05107e+06
+ttm_top-eco,die_area_um2,1.4234e+07
+ttm_top-eco,excepted_endpoints,4928
+ttm_top-eco,exceptions,19
+ttm_top-eco,hold_slack_ns,0.064334
+ttm_top-eco,max_delays_ns,8
+ttm_top-eco,multicycles,-1
+ttm_top-eco,period_ns,8.474
+ttm_top-eco,power_mw,122.93
+ttm_top-eco,setup_slack_ns,0.030082
+ttm_top-eco,synth_cells,26631
+ttm_top-eco,timed_endpoints,29802
+ttm_top-eco,wire_length_um,4.19592e+06
