@@ -365,7 +365,8 @@ node waits. The output shows the oldest buffered record, or, with the
 buffer empty, the smaller of the two input keys as the node's own bound.
 This compare, select and pop loop cannot be pipelined. It holds a key
 multiplexer, a 32-bit compare with the stale check, and the select and
-pop (planning estimate 4 ns at the slow corner, against 8.474 ns).
+pop (planning estimate 4 ns at the slow corner, against 8.474 ns; the
+built loop takes 6.21 to 7.21 ns, section 12).
 
 The node moves a record whenever its buffer holds fewer than two at the
 start of the cycle, without looking at the pop from downstream in the
@@ -707,8 +708,10 @@ total, planning estimate                   5.15                0.7
 limit                                      6.0                 0.8
 =========================================  ==================  =================
 
-The partition's tree is built to 2.4 ns and 0.3 ns, and the measured
-figures are kept in the run records.
+The partition's tree is built to 2.4 ns and 0.3 ns at most. Built, it
+takes 0.50 to 0.76 ns from the partition's clock pin, and the top tree
+1.49 to 1.58 ns from the pad to the partition pins (make estimates,
+section 12).
 
 8.2 Forwarded clocks and lanes
 ------------------------------
@@ -963,7 +966,12 @@ beside the figure of the built design. The built figures come from the
 clean make signoff of commit aba35c7: its sign-off runs ttm_beam and
 ttm_top, and make checks on its layout. Clock insertion there counts
 from the pad cell's outer pin. The plan's figures are kept as they were
-estimated.
+estimated. The node loop and partition tree rows come from make
+estimates (scripts/measure_estimates.tcl) on the same 1.0 layout, rebuilt
+by a clean build of commit 1c3ccec, whose RTL and layout scripts for
+release 1.0 are those of aba35c7. Its output is kept in runs/ttm_top/
+estimates_1v0.txt, and that of make eco-estimates on the release 1.1
+layout in runs/ttm_top/estimates_1v1.txt.
 
 ===============================================  ========================  ===========================================  =========
 Figure                                           Planning estimate         Built (aba35c7)                              Section
@@ -974,15 +982,35 @@ partition core                                   about 1,460 x 1,171 um    1,451
 placed utilization of the partition              56%                       56.18% (make checks)                         7.1
 top cells                                        about 17,000              26,642 synthesized (sign-off ttm_top)        2
 die                                              3,740 x 3,300 um          3,966 x 3,589 um (sign-off ttm_top)          7.2
-node loop at the slow corner                     about 4 ns                not measured                                 5.1
+node loop at the slow corner                     about 4 ns                6.21 to 7.21 ns (make estimates)             5.1
 core_clk insertion and skew                      5.15 ns, 0.7 ns           2.50 ns, 0.64 ns at slow (make checks)       8.1
-partition tree insertion and skew                2.4 ns, 0.3 ns            not measured                                 8.1
+partition tree insertion and skew                2.4 ns, 0.3 ns            0.76 ns, 0.26 ns at slow (make estimates)    8.1
 lane capture margin at slow, setup and hold      0.32 ns, 0.72 ns          0.746 ns, 1.217 ns (make checks)             8.2
 output window, slow                              -0.70 to +0.78 ns         -0.875 to +0.809 ns (make checks)            8.3
 output window, fast                              -0.52 to +0.35 ns         -0.594 to +0.357 ns (make checks)            8.3
 longest scan chain                               about 2,500 flip-flops    2,919 flip-flops (make checks)               10
 ===============================================  ========================  ===========================================  =========
 
+
+The node loop is the longest register-to-register path between the
+two inputs' sources of a node, which meet only in the node's compare,
+select and pop, counted from the launch clock pin to the data pin, with
+the setup time and the 0.255 ns setup uncertainty added. It is 6.21 to
+6.40 ns in the partition's nodes and 6.43 to 7.21 ns in the top's
+(7.37 ns at the top's pair 1 on the 1.1 layout, whose corner parasitics
+are 12% slower), against the estimate of about 4 ns. The estimate left
+out the pop's fan-out: the pop enables the shift of the source's whole
+entry, 32 key bits and the payload, and the worst paths end there. The
+loop still fits the 8.474 ns period, with 0.90 ns of slack at the least
+(0.74 ns on the 1.1 layout).
+
+core_clk's tree is shorter than planned in both segments: 1.49 to
+1.58 ns from the pad to the four partition clock pins (plan 2.6 ns,
+0.09 ns between pins against 0.15), and 0.50 to 0.76 ns from a
+partition pin to its registers and SRAMs (plan 2.4 ns, spread 0.26 ns
+against 0.3). The top's own sinks lie 1.86 to 2.50 ns from the pad and
+the partitions' sinks 1.98 to 2.34 ns, so the whole tree stays at
+2.50 ns and 0.64 ns, as the clock tree check finds.
 
 12.1 Top cells by unit
 ----------------------

@@ -176,9 +176,12 @@ ECO_CHECK_VARS = CHECKS=$(ECO)/checks TOP_STAGE=final \
 	TOP_BEAM_VIEWS=$(BEAM_ECO) CHECK_BEAM_RUN=$(BEAM_ECO) \
 	CHECK_BEAM_SPEF=$(BEAM_ECO)/route_CORNER.spef CHECK_BEAM_DB=$(BEAM_ECO)/eco.odb
 
-.PHONY: eco-checks eco-antenna-strict
+.PHONY: eco-checks eco-antenna-strict eco-estimates
 eco-checks: eco-top
 	$(MAKE) -k checks $(ECO_CHECK_VARS)
+
+eco-estimates: eco-top
+	$(MAKE) estimates $(ECO_CHECK_VARS)
 
 eco-antenna-strict: eco-top
 	$(MAKE) antenna-strict $(ECO_CHECK_VARS)

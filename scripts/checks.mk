@@ -8,7 +8,7 @@ CHECK_MODES    := func shift
 # Seconds a check session may take before it counts as failed
 CHECK_SECONDS  ?= 1800
 
-.PHONY: antenna-strict checks check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
+.PHONY: antenna-strict checks estimates check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
 	check-tm2-spacing check-clock-slew check-scan-shift check-x-reset checks-faults
 
 checks: check-flat-timing check-clock-tree check-pin-margins check-utilization check-ir-split \
@@ -109,6 +109,16 @@ check-clock-tree: $(CHECK_TOP_VIEWS)
 check-pin-margins: $(CHECK_TOP_VIEWS)
 	$(check_same_partition)
 	$(call check_sessions,pin_margins,scripts/check_pin_margins.tcl,$(CHECK_CORNERS),func)
+
+# ----------------------------------------------------------------
+# Planning estimates
+# ----------------------------------------------------------------
+# The node loop and core_clk's tree segments at the slow corner, beside
+# the specification's planning estimates (section 12). A measurement,
+# not a check: it fails only where a figure cannot be measured.
+estimates: $(CHECK_TOP_VIEWS)
+	$(check_same_partition)
+	$(call check_sessions,estimates,scripts/measure_estimates.tcl,slow,func)
 
 # ----------------------------------------------------------------
 # Floorplan and power
@@ -231,6 +241,9 @@ checks-faults: $(CHECK_TOP_VIEWS) $(CHECK_SCAN_MODELS)
 	$(call check_expect_miss,clock_tree,^fe_clk0 +(all|capture) .*FAIL,\
 		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/check_clock_tree_faults.tcl \
 		$(call layout_check,scripts/check_clock_tree.tcl,$(CHECK_SECONDS)))
+	$(call check_expect_miss,estimates,^FAIL node top pair 0,\
+		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/measure_estimates_faults.tcl \
+		$(call layout_check,scripts/measure_estimates.tcl,$(CHECK_SECONDS)))
 	$(call check_expect_miss,pin_margins,^fe_lane0\[3\] .*FAIL,\
 		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/check_pin_margins_faults.tcl \
 		$(call layout_check,scripts/check_pin_margins.tcl,$(CHECK_SECONDS)))
