@@ -47,6 +47,7 @@ beam-eco, make signoff     1c3ccec   sign-off     +0.446      0         +0.077  
 top-eco, make signoff      1c3ccec   sign-off     +0.030      0         +0.064     0         clean       832,949, core 9,051,073
 beam-eco, release run      0c486f7   release      +0.446      0         +0.077     0         clean       record 16 of 16
 top-eco, release run       0c486f7   release      +0.030      0         +0.064     0         stopped     26 checks passed, then stopped
+top-eco, release run       1c3ccec   release      +0.030      0         +0.064     0         clean       record 18 of 18
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 Release 1.1 is a functional ECO on the routed 1.0 databases (records
@@ -60,10 +61,12 @@ content stamp. make signoff now calls those checks without the layout
 targets (1c3ccec), and the clean make signoff of that commit is the
 closing run of release 1.1. The release runs ran on the clean build of
 0c486f7, whose layout the later commits do not change. The partition's
-passed. The chip's ran beside the make signoff of 1c3ccec and was
+passed. The chip's first ran beside the make signoff of 1c3ccec and was
 stopped after 26 passed checks, when the two top-level runs together
-left under 1.5 GB of memory, to keep the make signoff alive; it has
-still to run alone.
+left under 1.5 GB of memory, to keep the make signoff alive. Run alone
+on the clean build of 1c3ccec (56 minutes at 12 threads, 16 GB at its
+peak), it passed 32 checks, lvs, drc and mutants among them, record 18
+of 18 (runs/ttm_top/release_excerpt_1v1.txt).
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
 1 ps into a FIFO SRAM data pin at the fast corner, on rst_n timed as an
