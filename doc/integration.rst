@@ -28,6 +28,15 @@ layout of both levels, and release 1.1's from ``make eco-handoff`` on the
 layout of its ECO, as section 1.4 describes. Both releases hand off the
 views listed below.
 
+The GDS files carry the time of their writing in each library and
+structure header, so their SHA-256 sums change from build to build. make
+eco-handoff on the clean build of commit 1c3ccec gave the same sums as
+runs/handoff_manifest_1v1.txt for 24 of its 26 files; the two GDS files
+differed, and a record-by-record comparison found the differences only
+in the time stamps of the library header and of every structure header
+(349 records in the partition's GDS, 431 in the chip's), with the same
+number of records and every other record equal.
+
 =========  ===============================================  ===============================================
 View       ttm_beam                                         ttm_top
 =========  ===============================================  ===============================================
