@@ -166,6 +166,7 @@ equiv-beam: $(BEAM)/place.odb
 -include scripts/handoff.mk
 -include scripts/units.mk
 -include eco/eco.mk
+-include eco/eco2.mk
 
 # ----------------------------------------------------------------
 # Continuous integration
@@ -173,18 +174,20 @@ equiv-beam: $(BEAM)/place.odb
 # The README's test command. Each sign-off run has its own folder.
 SIGNOFF_CI := build/signoff
 CI_CHECKS  := lock,design,bench,coverage,mutants
-# The 1.1 ECO's configurations read the patched copy of the sources
+# The ECOs' configurations read the patched copies of the sources
 CI_ECO_CHECKS := lock,design,bench
 
 .PHONY: ci ci-function ci-early
 
-ci: ci-function eco-bench-release ci-flow equiv-beam ci-early
+ci: ci-function eco-bench-release eco2-bench-release ci-flow equiv-beam ci-early
 
-ci-function: eco-design-files
+ci-function: eco-design-files eco2-design-files
 	$(SIGNOFF) run signoff/ttm_beam.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_function
 	$(SIGNOFF) run signoff/ttm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_function
 	$(SIGNOFF) run signoff/ttm_beam_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_eco_function
 	$(SIGNOFF) run signoff/ttm_top_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_eco_function
+	$(SIGNOFF) run signoff/ttm_beam_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_eco2_function
+	$(SIGNOFF) run signoff/ttm_top_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_eco2_function
 
 # Constraints of every level before routing: the placed beam, and the
 # synthesized top, which CI does not place
@@ -197,31 +200,32 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
-# Release 1.0 from its sources to the routed databases and the
-# partition's GDS and views, then the 1.1 ECO of each level to GDS, one
-# whole sign-off run at a time of the ECO levels, and the project's own
-# checks on the ECO layout. The partition's sign-off runs while the chip
-# is laid out, and the own checks and the stricter antenna deck while
-# the chip is signed off; their output follows when they end. Those two
-# call the checks without the layout targets, since two make processes
-# that check the same content stamps at once can collide. Every step
-# runs even after one fails, so that one run shows every miss, and the
-# target fails at the end. SIGNOFF_FLAGS=--record renews the ECO levels'
-# rows of runs/signoff.csv.
+# Release 1.0 from its sources to the routed databases, the 1.1 ECO of
+# each level to GDS, the 1.2 ECO on that to GDS, one whole sign-off run
+# at a time of the 1.2 levels, and the project's own checks on the 1.2
+# layout. The partition's sign-off runs while the chip is laid out, and
+# the own checks and the stricter antenna deck while the chip is signed
+# off; their output follows when they end. Those two call the checks
+# without the layout targets, since two make processes that check the
+# same content stamps at once can collide. Every step runs even after
+# one fails, so that one run shows every miss, and the target fails at
+# the end. SIGNOFF_FLAGS=--record renews the 1.2 rows of
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_CI); status=0; \
-	$(MAKE) gds-beam abstract-beam || status=1; \
-	$(MAKE) eco-beam || status=1; \
-	$(SIGNOFF) run signoff/ttm_beam_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam-eco \
-		> $(SIGNOFF_CI)/ttm_beam-eco.log 2>&1 & beam=$$!; \
+	$(MAKE) gds-beam abstract-beam $(BEAM_ECO)/ttm_beam.gds || status=1; \
+	$(MAKE) eco2-beam || status=1; \
+	$(SIGNOFF) run signoff/ttm_beam_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam-eco2 \
+		> $(SIGNOFF_CI)/ttm_beam-eco2.log 2>&1 & beam=$$!; \
 	$(MAKE) finish-top || status=1; \
-	$(MAKE) eco-top || status=1; \
-	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam-eco.log; \
-	$(MAKE) -k checks $(ECO_CHECK_VARS) > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
-	$(MAKE) antenna-strict $(ECO_CHECK_VARS) THREADS=4 > $(SIGNOFF_CI)/antenna_strict.log 2>&1 & antenna=$$!; \
-	$(SIGNOFF) run signoff/ttm_top_eco.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top-eco || status=1; \
+	$(MAKE) $(TOP_ECO)/ttm_top.gds || status=1; \
+	$(MAKE) eco2-top || status=1; \
+	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam-eco2.log; \
+	$(MAKE) -k checks $(ECO2_CHECK_VARS) > $(SIGNOFF_CI)/checks.log 2>&1 & checks=$$!; \
+	$(MAKE) antenna-strict $(ECO2_CHECK_VARS) THREADS=4 > $(SIGNOFF_CI)/antenna_strict.log 2>&1 & antenna=$$!; \
+	$(SIGNOFF) run signoff/ttm_top_eco2.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top-eco2 || status=1; \
 	wait $$checks || status=1; cat $(SIGNOFF_CI)/checks.log; \
 	wait $$antenna || status=1; cat $(SIGNOFF_CI)/antenna_strict.log; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \

@@ -8,7 +8,9 @@ The two files are generated and committed; run this script after adding or
 removing an RTL or bench file. With --eco it writes instead
 designs/ttm_top_eco.json and designs/ttm_beam_eco.json, which read the
 patched copy that `make eco-source` leaves in build/eco/src, with the runs
-of its tb/runs.txt. With --check it writes nothing and fails where a
+of its tb/runs.txt; --eco2 writes designs/ttm_top_eco2.json and
+designs/ttm_beam_eco2.json from build/eco2/src (`make eco2-source`) in the
+same way. With --check it writes nothing and fails where a
 committed file differs from what it would write; --top-file names another
 file to compare in place of the top's.
 """
@@ -37,8 +39,9 @@ BENCH_FILES = ["tb/ttm_ref_pkg.sv", "tb/ttm_tb_pkg.sv"] + sorted(
     str(p.relative_to(ROOT)) for p in (ROOT / "tb").glob("*.sv")
     if p.name not in ("ttm_ref_pkg.sv", "ttm_tb_pkg.sv", "ttm_tb.sv")
 ) + ["tb/ttm_tb.sv"]
-ECO = "--eco" in sys.argv[1:]
-SOURCE = "build/eco/src/" if ECO else ""
+ECO2 = "--eco2" in sys.argv[1:]
+ECO = "--eco" in sys.argv[1:] or ECO2
+SOURCE = "build/eco2/src/" if ECO2 else "build/eco/src/" if ECO else ""
 RUNS = [line.strip() for line in (ROOT / SOURCE / "tb/runs.txt").read_text().splitlines()
         if line.strip() and not line.startswith("#")]
 
@@ -87,7 +90,9 @@ beam_bench["instance"] = "dut.u_beam0"
 beam = common("ttm_beam", [SOURCE + name for name in BEAM_FILES], [CORE_CLOCK],
               ["constraints/ttm_beam_func.sdc"], beam_bench)
 
-if ECO:
+if ECO2:
+    outputs = {"designs/ttm_top_eco2.json": top, "designs/ttm_beam_eco2.json": beam}
+elif ECO:
     outputs = {"designs/ttm_top_eco.json": top, "designs/ttm_beam_eco.json": beam}
 else:
     outputs = {"design.json": top, "designs/ttm_beam.json": beam}
@@ -99,7 +104,7 @@ if "--check" in sys.argv[1:]:
     stale = [name for name, content in outputs.items()
              if not (ROOT / name).exists() or json.loads((ROOT / name).read_text()) != content]
     for name in stale:
-        print(f"FAIL {name} differs from the sources; run scripts/design_files.py{' --eco' if ECO else ''}")
+        print(f"FAIL {name} differs from the sources; run scripts/design_files.py{' --eco2' if ECO2 else ' --eco' if ECO else ''}")
     if stale:
         sys.exit(1)
     print("PASS design files agree with the sources: " + ", ".join(outputs))

@@ -39,5 +39,8 @@ if empty:
 for cell in list(layout.top_cells()):
     if cell.cell_index() != top_cell.cell_index():
         cell.delete()
-layout.write(out)
+# Zero time stamps, so that a rebuild of the same layout gives the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(out, save_options)
 print(f"wrote {out}")

@@ -10,7 +10,7 @@ HANDOFF_WORK  = $(HANDOFF)/work
 CHECK_SECONDS ?= 1800
 STA ?= sta
 
-.PHONY: handoff handoff-partition handoff-corner-check eco-handoff
+.PHONY: handoff handoff-partition handoff-corner-check eco-handoff eco2-handoff
 
 # The pin margin check writes its table beside its logs.
 check-pin-margins: export CHECK_OUT = $(CHECKS)
@@ -267,3 +267,14 @@ handoff-corner-check:
 			|| { echo "handoff: $$level SPEF not scaled $(RC_CAP_SLOW) at slow and $(RC_CAP_FAST) at fast"; exit 1; }; \
 	done
 	@echo "handoff: SPEF of both levels scaled $(RC_CAP_SLOW) at slow and $(RC_CAP_FAST) at fast"
+
+# ----------------------------------------------------------------
+# Release 1.2
+# ----------------------------------------------------------------
+# As for 1.1, from the 1.2 ECO's databases and final files
+eco2-handoff:
+	$(MAKE) handoff HANDOFF=$(ECO2)/handoff HANDOFF_BEAM_VIEWS=$(BEAM_ECO2) \
+		HANDOFF_BEAM_RUN=$(BEAM_ECO2) HANDOFF_BEAM_DB=eco.odb HANDOFF_BEAM_SPEF=$(BEAM_ECO2)/route_CORNER.spef \
+		HANDOFF_BEAM_EXTRACT= HANDOFF_TOP_RUN=$(TOP_ECO2) HANDOFF_TOP_DB=eco.odb \
+		HANDOFF_TOP_SPEF=$(TOP_ECO2)/route_CORNER.spef HANDOFF_TOP_LIB_SPEF=$(TOP_ECO2)/route_CORNER.spef
+	$(MAKE) handoff-corner-check HANDOFF=$(ECO2)/handoff

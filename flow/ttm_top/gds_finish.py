@@ -213,5 +213,6 @@ for name, number in layers.items():
 
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
+options.gds2_write_timestamps = False
 layout.write(out, options)
 print(f"wrote {out}")
