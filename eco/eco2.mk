@@ -161,7 +161,12 @@ ECO2_CHECK_VARS = CHECKS=$(ECO2)/checks TOP_STAGE=final \
 	TOP_BEAM_VIEWS=$(BEAM_ECO2) CHECK_BEAM_RUN=$(BEAM_ECO2) \
 	CHECK_BEAM_SPEF=$(BEAM_ECO2)/route_CORNER.spef CHECK_BEAM_DB=$(BEAM_ECO2)/eco.odb
 
-.PHONY: eco2-checks eco2-antenna-strict eco2-estimates
+.PHONY: eco2-checks eco2-antenna-strict eco2-estimates eco2-paths
+# The changed paths on the 1.1 layout and on the 1.2 layout
+eco2-paths: eco2-top
+	$(MAKE) eco-paths $(ECO_CHECK_VARS) CHECKS=$(ECO2)/paths_1v1
+	$(MAKE) eco-paths $(ECO2_CHECK_VARS) CHECKS=$(ECO2)/paths_1v2
+
 eco2-checks: eco2-top
 	$(MAKE) -k checks $(ECO2_CHECK_VARS)
 

@@ -120,6 +120,13 @@ estimates: $(CHECK_TOP_VIEWS)
 	$(check_same_partition)
 	$(call check_sessions,estimates,scripts/measure_estimates.tcl,slow,func)
 
+# The paths that the 1.1 and 1.2 ECOs change, setup at slow and hold at
+# fast. A measurement, which fails only where a path cannot be found.
+.PHONY: eco-paths
+eco-paths: $(CHECK_TOP_VIEWS)
+	$(check_same_partition)
+	$(call check_sessions,eco_paths,scripts/measure_eco_paths.tcl,slow fast,func)
+
 # ----------------------------------------------------------------
 # Floorplan and power
 # ----------------------------------------------------------------

@@ -94,3 +94,51 @@ proc eco_reaches {net register depth} {
   }
   return 0
 }
+
+# True if the net drives the register's D pin alone, through buffers
+proc eco_feeds_only {net register} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] != 1} {
+    return 0
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {$inst eq $register} {
+    return 1
+  }
+  if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [eco_feeds_only [$iterm getNet] $register]
+    }
+  }
+  return 0
+}
+
+# The input pin at the head of the buffers that serve the register's D
+# pin alone: moving it to a new driver leaves no cell without a load
+proc eco_own_input {register} {
+  set input [$register findITerm D]
+  while 1 {
+    set net [$input getNet]
+    set loads 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$loads != 1 || $driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
+      return $input
+    }
+    set input [$driver findITerm A]
+  }
+}

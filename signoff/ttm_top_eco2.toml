@@ -24,7 +24,7 @@ gds   = "$build/ttm_top.gds"
 # ------------------------------------------------------------------
 # What the ECO keeps of release 1.1
 # ------------------------------------------------------------------
-# The change adds inverters on fill sites. The fill cells under them are
+# The change adds inverters and gates on fill sites. The fill cells under them are
 # taken out, and what is left of their sites is filled again under new
 # names (ECO2_FILLER_*). The cs_n synchronizer's stages and bits 3 to 5
 # of the SPI bit counter change their reset value and keep their names;
@@ -35,11 +35,12 @@ start = "$release/final.def"
 keep  = ["pins", "pin_order", "outline", "placement", "clock_tree"]
 
 # What the change needs: an inverter ahead of the synchronizer's first
-# stage and one behind its second, and two at each of the three counter
-# bits. The nets are the 8 new ones and the 8 nets that the inverters
-# join, and the 4 missed-group gate inputs that move (the nets they
-# leave and the 4 LINK_EN outputs they join); up to a quarter more for
-# neighbours that the router moves.
+# stage and one behind its second, two at each of the three counter
+# bits, and a copy of each missed-group gate (whose output also feeds the
+# resync logic) with its soft-reset input moved to LINK_EN. The ECO stage
+# routes 35 nets again: the 12 new cells' nets and the D nets that the
+# copies leave; up to a quarter more for neighbours that the router
+# moves.
 [[goal]]
 figure = "cells_moved"
 max    = 0
@@ -50,11 +51,11 @@ max    = 0
 
 [[goal]]
 figure = "cells_added"
-max    = 8
+max    = 12
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 30
+max    = 44
 
 # ------------------------------------------------------------------
 # Modes

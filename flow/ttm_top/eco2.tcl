@@ -86,8 +86,12 @@ foreach register [eco_registers {{u_spi\.bit_count\[[3-5]\]\$_.*}}] {
 # Each missed_group_event register's gate takes the link's soft reset
 # through one input. That input moves to the LINK_EN register's output,
 # which holds the complement of LINK_EN (the register resets to 1), so
-# the gate computes close, LINK_EN and not joined.
+# the gate computes close, LINK_EN and not joined. Where the gate also
+# feeds the resync logic, which stays on the link's active state, a copy
+# of the gate with the moved input drives the register, through the
+# buffers that serve the register alone.
 set rewired {}
+set copies {}
 foreach link {0 1 2 3} {
   set event  [eco_registers [list "u_shot_unit\\.missed_group_event\\\[$link\\\]\\\$_.*"]]
   set reset  [eco_registers [list "u_reset_ctrl\\.link_in_reset\\\[$link\\\]\\\$_.*"]]
@@ -104,13 +108,43 @@ foreach link {0 1 2 3} {
   }
   set pin [lindex $pins 0]
   set enable_net [[$enable findITerm Q] getNet]
-  lappend rewired [$pin getNet] $enable_net
-  puts "ECO: [$gate getName]/[[$pin getMTerm] getName] from [[$pin getNet] getName] to [$enable_net getName]"
-  $pin disconnect
-  $pin connect $enable_net
+  set pin_name [[$pin getMTerm] getName]
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate_output $iterm
+    }
+  }
+  if {[eco_feeds_only [$gate_output getNet] $event]} {
+    lappend rewired [$pin getNet] $enable_net
+    puts "ECO: [$gate getName]/$pin_name from [[$pin getNet] getName] to [$enable_net getName]"
+    $pin disconnect
+    $pin connect $enable_net
+    continue
+  }
+  set d_iterm [eco_own_input $event]
+  set event_net [eco_new_net eco2_missed_$link]
+  set connections {}
+  foreach iterm [$gate getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {$iterm eq $gate_output} {
+      lappend connections $name $event_net
+    } elseif {$name eq $pin_name} {
+      lappend connections $name $enable_net
+    } elseif {[$iterm isInputSignal]} {
+      lappend connections $name [$iterm getNet]
+    }
+  }
+  lappend rewired [$d_iterm getNet] $enable_net
+  $d_iterm disconnect
+  $d_iterm connect $event_net
+  lassign [eco_center $event] x y
+  set copy [eco_cell [[$gate getMaster] getName] eco2_missed_gate_$link $connections $x $y]
+  puts "ECO: copy of [$gate getName] with $pin_name on [$enable_net getName] drives [$event getName]"
+  lappend copies $copy
+  lappend new_insts $copy
 }
 
-puts "ECO cells: [llength $new_insts] inverters, [expr {[llength $rewired] / 2}] inputs moved"
+puts "ECO cells: [expr {[llength $new_insts] - [llength $copies]}] inverters, [llength $copies] gate copies"
 set removed [eco_place $new_insts $fill_cells 30 ECO2_FILLER_]
 puts "ECO fill cells taken out: [llength $removed]"
 global_connect
