@@ -152,6 +152,34 @@ T1     Chip control mutants survive at exactly the   medium    Each survivor get
        port buffer's room_popped, the prefetch's
        stale age test and the serializer's
        reset_ack.
+E4     An SPI frame begun before the core left       medium    The cs_n synchronizer resets to 0 and the     +test=resets (both cases;     open
+       reset is decoded. spi_cs_n held low across              bit counter to 56, where a frame's bits are   fails on 1.1), sign-off of
+       an rst_n pulse, then a 56-bit write to CTRL:            ignored, so counting starts only once         ttm_top-eco2
+       the write takes effect. rst_n pulsed in                 spi_cs_n has been seen high after reset
+       mid-frame: the rest of the frame is counted             (ECO of 8 inverters at the chip, no new
+       from bit 0, so a misaligned read can clear a            register).
+       read-to-clear status bit and drive read data
+       inside the host's frame.
+E5     MISSED_GROUP[n] does not count while link n   low       The missed-group count is taken from the      +test=links (fails on 1.1),   open
+       is in soft reset with LINK_EN[n] at 1,                  close, LINK_EN and the joined flags; the      sign-off of ttm_top-eco2
+       because the count was built from the link's             resync stays on the link's active state
+       active state, which leaves out a link in                (ECO of 4 gate copies at the chip).
+       reset.
+E6     Words discarded at BIST entry are counted.    low       No discard is counted while the clear of      +test=bist_queued (fails on   open
+       Head words that pass two epoch changes with             the BIST collar is asserted: discard_count    1.1), sign-off of
+       rec_clk stopped are discarded one a cycle,              takes the carry of earlier cycles and the     ttm_beam-eco2
+       and reads that return during the clear with             carry goes to 0 (ECO of 7 cells in the
+       tag 2 raise CNT_DISCARD by up to two per                partition).
+       channel.
+E7     spi_miso stays driven for two to three        low       The interface's pin table and section 1.4     every run (spi_miso checked   open
+       core_clk cycles after spi_cs_n rises inside             give the release: low from the third          at that edge after every
+       the data bits of a read, where the pin table            core_clk edge after spi_cs_n rises. No        frame)
+       said low while spi_cs_n is high.                        silicon change.
+T2     The tree's rate of one record per cycle is    medium    Assertions on the top merge measure the rate  +test=resets (burst after an  open
+       checked nowhere in the chip's bench. A top              at the partition ports and the top root in a  output-path reset; fails on
+       port buffer's room_popped stuck at 0 halves             burst with room in the output FIFO and a      the mutant), sign-off
+       that port's rate and survives the mutant                backlog at every port, and fail below one     mutants of ttm_top-eco2
+       check.                                                  record per cycle.
 =====  ============================================  ========  ============================================  ============================  ======
 
 Rows E1 to E3, H1 and T1 closed with the clean make signoff of release

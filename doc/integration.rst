@@ -25,11 +25,13 @@ Each level has a folder of its own, the pin reports lie beside them, and
 logs and intermediate files are kept in ``work``, which the manifest
 leaves out. Release 1.0's views come from ``make handoff`` on the routed
 layout of both levels, and release 1.1's from ``make eco-handoff`` on the
-layout of its ECO, as section 1.4 describes. Both releases hand off the
-views listed below.
+layout of its ECO, as section 1.4 describes, and release 1.2's from
+``make eco2-handoff`` (section 1.6). Every release hands off the views
+listed below.
 
-The GDS files carry the time of their writing in each library and
-structure header, so their SHA-256 sums change from build to build. make
+The GDS files of releases 1.0 and 1.1 carried the time of their writing
+in each library and structure header, so their SHA-256 sums changed from
+build to build. make
 eco-handoff on the clean build of commit 1c3ccec gave the same sums as
 runs/handoff_manifest_1v1.txt for 24 of its 26 files; the two GDS files
 differed, and a record-by-record comparison found the differences only
@@ -478,6 +480,49 @@ and the chip's shift mode SDC of release 1.1 are identical to release
 (``runs/handoff_manifest.txt`` and ``runs/handoff_manifest_1v1.txt``).
 Every other view differs.
 
+
+1.6 Release 1.2 views
+---------------------
+
+Release 1.2 is a second functional ECO, made on the routed databases of
+release 1.1. ``make eco2-handoff`` builds its views into
+``build/eco2/handoff`` from the 1.2 ECO's database, final files and views
+of each level, each view made as in release 1.1 (section 1.4). Every GDS
+of release 1.2 is written with zero time stamps in its library and
+structure headers, so a rebuild of the same layout gives the same file,
+and every SHA-256 sum of the manifest can be reproduced.
+
+1.7 Changes in release 1.2
+--------------------------
+
+The changes that an integrator of release 1.1 sees in release 1.2 are
+listed below.
+
+=================  ===========================================================
+Change             Seen by the integrator
+=================  ===========================================================
+SPI after reset    A frame is accepted only when spi_cs_n falls after the core
+                   domain has left reset. A frame that spi_cs_n held low
+                   across an rst_n pulse, or that rst_n cut in the middle,
+                   is ignored to its end: no register is written, no
+                   read-to-clear bit is cleared and spi_miso stays low. The
+                   host must raise spi_cs_n once before its next frame. In
+                   release 1.1 the rest of such a frame was decoded from
+                   bit 0.
+spi_miso release   The interface now states when spi_miso goes low after
+                   spi_cs_n rises: from the third rising edge of core_clk,
+                   plus the output delay (interface, section 1.4). The
+                   silicon is unchanged; releases 1.0 and 1.1 behave alike.
+MISSED_GROUP       A link in soft reset with its LINK_EN bit at 1 now counts
+                   every group that closes without its marker. In release
+                   1.1 such a link counted none.
+CNT_DISCARD        Words discarded while BIST clears the channels are no
+                   longer counted. In release 1.1 CNT_DISCARD could rise by
+                   up to two per channel at BIST entry.
+=================  ===========================================================
+
+The pins, pin order, outlines and the LEF views of both levels are those
+of release 1.1.
 
 2 Pads and supplies
 ===================

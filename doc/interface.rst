@@ -32,7 +32,8 @@ rst_n                in     1       async        chip reset, active low
 spi_sclk             in     1       async        SPI clock, mode 0, at most 10 MHz
 spi_cs_n             in     1       async        SPI chip select, active low
 spi_mosi             in     1       async        SPI data in
-spi_miso             out    1       core_clk     SPI data out, low while spi_cs_n is high
+spi_miso             out    1       core_clk     SPI data out, low from the third core_clk
+                                                 edge after spi_cs_n rises (section 1.4)
 test_mode            in     1       static       1 in every test mode
 scan_en              in     1       static       scan shift enable
 scan_in[10:0]        in     11      (per chain)  scan chain inputs
@@ -115,9 +116,13 @@ Bits       Content
 
 A write takes effect after the 56th bit. A read is started after the 16th
 bit and its data is shifted out in bits [31:0]. A frame cut short by
-spi_cs_n rising is discarded. spi_miso is low while spi_cs_n is high and
-outside the read data bits. spi_sclk must have a high time and a low time
-of at least 45 ns.
+spi_cs_n rising is discarded. spi_miso is low outside the read data bits.
+It is driven from a core_clk register, which sees spi_cs_n through a
+two-stage synchronizer, so after spi_cs_n rises inside the data bits of a
+read spi_miso can hold the current bit for two more core_clk cycles. It
+is low from the third rising edge of core_clk after spi_cs_n rises, plus
+the output delay, until spi_cs_n falls again. spi_sclk must have a high time
+and a low time of at least 45 ns.
 
 Address bit [12] selects the space: 0 the top registers (section 3),
 1 the beam registers (section 5) of beam address[11:10], at beam address

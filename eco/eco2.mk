@@ -184,11 +184,11 @@ eco2-pictures: doc/images/eco2_ttm_beam.png doc/images/eco2_ttm_top.png
 
 doc/images/eco2_ttm_beam.png: $(BEAM_ECO2)/final.def scripts/eco_picture.py
 	$(ECO_PICTURE) --def $< --png $@ $(foreach lef,$(filter-out %tech.lef,$(BEAM_LEFS)),--lef $(lef)) \
-		--cells 'eco2_discard_.*' --registers 'u_tree\.(discard_count|dropped_carry).*'
+		--cells 'eco2_discard_*' --added 'eco2_*' --registers 'u_tree\.(discard_count|dropped_carry).*'
 
 doc/images/eco2_ttm_top.png: $(TOP_ECO2)/final.def scripts/eco_picture.py
 	$(ECO_PICTURE) --def $< --png $@ $(foreach lef,$(filter-out %tech.lef,$(TOP_ECO2_LEFS)),--lef $(lef)) \
-		--cells 'eco2_spi_.*' --margin 12 --registers 'u_spi\.(bit_count|u_sync_cs_n).*'
+		--cells 'eco2_spi_count_*' --added 'eco2_*' --margin 12 --registers 'u_spi\.bit_count.*'
 
 # ----------------------------------------------------------------
 # Design files of the 1.2 configurations
