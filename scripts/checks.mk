@@ -251,6 +251,9 @@ checks-faults: $(CHECK_TOP_VIEWS) $(CHECK_SCAN_MODELS)
 	$(call check_expect_miss,estimates,^FAIL node top pair 0,\
 		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/measure_estimates_faults.tcl \
 		$(call layout_check,scripts/measure_estimates.tcl,$(CHECK_SECONDS)))
+	$(call check_expect_miss,eco_paths,^FAIL no timed path for shot unit missed groups,\
+		CHECK_CORNER=slow CHECK_MODE=func CHECK_FAULTS=tests/cases/measure_eco_paths_faults.tcl \
+		$(call layout_check,scripts/measure_eco_paths.tcl,$(CHECK_SECONDS)))
 	$(call check_expect_miss,pin_margins,^fe_lane0\[3\] .*FAIL,\
 		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/check_pin_margins_faults.tcl \
 		$(call layout_check,scripts/check_pin_margins.tcl,$(CHECK_SECONDS)))

@@ -17,7 +17,9 @@ set check [expr {$delay eq "max" ? "setup" : "hold"}]
 proc worst_path {name arguments} {
   set paths [find_timing_paths -path_delay $::delay -group_path_count 1 -sort_by_slack {*}$arguments]
   if {![llength $paths]} {
-    fail "no timed path for $name"
+    puts "FAIL no timed path for $name"
+    incr ::misses
+    return
   }
   set path [lindex $paths 0]
   row "%-34s %-6s %9.3f  %s" $name $::check [ns [$path slack]] [get_full_name [$path pin]]
@@ -33,5 +35,4 @@ worst_path "from SPI synchronizer, counter"  [list -from [get_pins {u_spi.u_sync
 worst_path "shot unit missed groups"         [list -to [get_pins {u_shot_unit.missed_group_event*/D}]]
 worst_path "beam tree discard count"         [list -to [get_pins {u_beam*/u_tree.discard_count*/D u_beam*/u_tree.dropped_carry*/D}]]
 worst_path "FIFO level to above_watermark"   [list -to [get_pins {u_beam*/g_fifo*u_fifo.above_watermark*/D}]]
-rule
-puts "PASS ECO paths, mode $mode, corner $corner"
+finish "ECO paths, mode $mode, corner $corner"
