@@ -324,7 +324,10 @@ group number, so that a marker and its group number arrive together.
 The top sends a resynchronisation word (type 11, bits [29:0] zero) to a
 link's beam after the link's soft reset is released, after the link
 loses framing, and when a group window closes without the marker of an
-enabled link (counted in MISSED_GROUP[n]). Reserved words from the link
+active link (enabled and out of soft reset). Every group that closes
+without the marker of a link whose LINK_EN bit is 1 is counted in
+MISSED_GROUP[n], while the link is in soft reset too (release 1.2; in
+earlier releases a link in soft reset counted none). Reserved words from the link
 reach the beam as type 10. After a resynchronisation word, after its own
 reset and after CTRL.enable rises, a beam drops and counts hits
 (CNT_NO_MARKER) until its next marker, with its bound at
@@ -424,7 +427,9 @@ word written in the current epoch, 1 for the previous epoch and 2 for an
 earlier one. Entries of the prefetch buffers and node buffers carry the
 tag, which increments at every epoch change and saturates at 2. A record
 with tag 2 is discarded and counted (CNT_DISCARD) when it reaches a node
-input.
+input. While BIST holds the channels empty, discards are not counted
+(release 1.2), because the words queued at BIST entry are discarded
+without a count.
 
 A record compared in a beam therefore was written no earlier than the
 start of the previous epoch, and is at most 127 shots behind. Its age,

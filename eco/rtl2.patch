@@ -18,6 +18,45 @@ diff --git a/rtl/merge/ttm_beam_tree.sv b/rtl/merge/ttm_beam_tree.sv
    assign dropped_total = dropped + {1'b0, dropped_carry};
  
    always_ff @(posedge core_clk or negedge rst_n) begin
+diff --git a/rtl/merge/ttm_top_merge.sv b/rtl/merge/ttm_top_merge.sv
+--- a/rtl/merge/ttm_top_merge.sv
++++ b/rtl/merge/ttm_top_merge.sv
+@@ -196,4 +196,35 @@
+ 
+   pending_overflow: assert property (@(posedge core_clk) disable iff (!rst_n) dropped_pending < 8'd252);
+ 
++  // ----------------------------------------------------------------
++  // Record rate
++  // ----------------------------------------------------------------
++
++  // A credit is unanswered when the beam sends no record two cycles after
++  // it, so a port whose credits are all answered has a beam with a backlog.
++  let answered(b, k) = !($past(beam_rec_ready[b], k + 2) && !$past(beam_rec_valid[b], k));
++  let taken(b, k) = $past(port_pop[b], k) && answered(b, k);
++  let flowing(k) = $past(ignore, k) == 4'h0 && !$past(out_full, k) && $past(pair_dropped, k) == 2'b00
++                 && !$past(root_dropped, k) && ($past(beam_rec_ready, k + 2) & ~$past(beam_rec_valid, k)) == 4'h0;
++
++  // A port that the merge pops gives its credit back in the next cycle, and
++  // one popped in four cycles running while its beam answers every credit
++  // still holds a record: the port passes one record per cycle.
++  for (genvar b = 0; b < 4; b++) begin : g_rate
++    port_credit: assert property (@(posedge core_clk) disable iff (!rst_n)
++      port_pop[b] && !ignore[b] |=> beam_rec_ready[b] || ignore[b]);
++
++    port_rate: assert property (@(posedge core_clk) disable iff (!rst_n || ignore[b])
++      taken(b, 1) && taken(b, 2) && taken(b, 3) && taken(b, 4) |-> port_record[b]);
++  end
++
++  // Once the root has written, and for eight cycles every port is in use
++  // and has its credits answered, no record is dropped and the output FIFO
++  // has room, the root writes a record in every cycle.
++  root_rate: assert property (@(posedge core_clk) disable iff (!rst_n)
++    $past(out_write, 7) && flowing(7) && flowing(6) && flowing(5) && flowing(4) && flowing(3) && flowing(2)
++    && flowing(1) && ignore == 4'h0 && !out_full && pair_dropped == 2'b00 && !root_dropped
++    && ($past(beam_rec_ready, 2) & ~beam_rec_valid) == 4'h0
++    |-> out_write);
++
+ endmodule
 diff --git a/rtl/top/ttm_shot_unit.sv b/rtl/top/ttm_shot_unit.sv
 --- a/rtl/top/ttm_shot_unit.sv
 +++ b/rtl/top/ttm_shot_unit.sv
