@@ -21,7 +21,7 @@ diff --git a/rtl/merge/ttm_beam_tree.sv b/rtl/merge/ttm_beam_tree.sv
 diff --git a/rtl/merge/ttm_top_merge.sv b/rtl/merge/ttm_top_merge.sv
 --- a/rtl/merge/ttm_top_merge.sv
 +++ b/rtl/merge/ttm_top_merge.sv
-@@ -196,4 +196,35 @@
+@@ -196,4 +196,36 @@
  
    pending_overflow: assert property (@(posedge core_clk) disable iff (!rst_n) dropped_pending < 8'd252);
  
@@ -29,16 +29,17 @@ diff --git a/rtl/merge/ttm_top_merge.sv b/rtl/merge/ttm_top_merge.sv
 +  // Record rate
 +  // ----------------------------------------------------------------
 +
-+  // A credit is unanswered when the beam sends no record two cycles after
-+  // it, so a port whose credits are all answered has a beam with a backlog.
-+  let answered(b, k) = !($past(beam_rec_ready[b], k + 2) && !$past(beam_rec_valid[b], k));
-+  let taken(b, k) = $past(port_pop[b], k) && answered(b, k);
++  // A credit is answered when the beam sends a record two cycles after it,
++  // which a beam does only from a backlog. A port without a credit in
++  // flight has nothing to answer, and counts as answered in flowing only.
++  let delivered(b, k) = $past(beam_rec_ready[b], k + 2) && $past(beam_rec_valid[b], k);
++  let taken(b, k) = $past(port_pop[b], k) && delivered(b, k);
 +  let flowing(k) = $past(ignore, k) == 4'h0 && !$past(out_full, k) && $past(pair_dropped, k) == 2'b00
 +                 && !$past(root_dropped, k) && ($past(beam_rec_ready, k + 2) & ~$past(beam_rec_valid, k)) == 4'h0;
 +
 +  // A port that the merge pops gives its credit back in the next cycle, and
-+  // one popped in four cycles running while its beam answers every credit
-+  // still holds a record: the port passes one record per cycle.
++  // one popped in four cycles running, each with a record arriving for a
++  // credit, still holds a record: the port passes one record per cycle.
 +  for (genvar b = 0; b < 4; b++) begin : g_rate
 +    port_credit: assert property (@(posedge core_clk) disable iff (!rst_n)
 +      port_pop[b] && !ignore[b] |=> beam_rec_ready[b] || ignore[b]);

@@ -54,7 +54,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  prefetch: bit 7 of the age stuck at    Unreachable. It reads keys 193 to 255 shots behind as stale. An
  0 in the stale test of an entry        entry's key carries the shot of its beam's last marker, at most
                                         one shot behind the chip's when written into the FIFO. Before
-@@ -324,6 +335,84 @@
+@@ -324,6 +335,158 @@
                                         and once rec_clk runs both send the same records.
  =====================================  ================================================================
  
@@ -76,6 +76,8 @@ diff --git a/tb/README.rst b/tb/README.rst
 +                        backlogged
 +test=links        4     link 2 held in soft reset for six fires       fail, 1 error     pass    4.9
 +test=calib        7     a read of ID cut inside its data bits         pass              pass    6.5
++test=epochs       9     a channel 2 backlog read across an epoch      pass              pass    5.2
++                        change, then held through the next one
 +test=bist_queued  12    BIST entry inside a discard burst             fail, 4 errors    pass    7.4
 +================  ====  ============================================  ================  ======  =======
 +
@@ -136,10 +138,82 @@ diff --git a/tb/README.rst b/tb/README.rst
 +1.2 a copy with both consequents inverted fails in every cycle of the
 +refill, which shows that the antecedents are met there.
 +
++The epochs run ends with four rounds of the epoch rule on one channel.
++With rec_clk stopped, link 0 writes 100 hits into channel 2 of beam 0 in
++the middle of an epoch. rec_clk runs again two shots before the epoch
++changes, so that the channel is read while the change comes, and stops
++150 ns after the fire that changes it. It runs again after the next epoch
++change, when the records still held in the beam have been discarded. A
++channel passes the epoch rule in the order in which its hits were written,
++so the hits of the backlog that leave must be the oldest ones, and
++CNT_DISCARD must count at least the others. Each round starts the laser
++2.5 ns later, which moves the epoch change against the reads. In all four
++rounds a read arrives in the prefetch in the very cycle of the change.
++The rounds add 229 us to the run, which now simulates 1,259.5 us, and the
++twelve runs simulate 14.19 ms instead of 13.96 ms (1.6 %). The time of
++the epochs run in the table was taken during a mutant check, with a load
++of about 12.
++Beams 1 to 3 are taken out of BEAM_MASK for these rounds. With them in
++it, the records of beam 0 wait at the top for the other beams' markers,
++the port of beam 0 fills and its credits stop, and when the other beams'
++markers release it the merge pops it four times running. port_rate then
++fails on release 1.2, because a beam that had no credit counts as
++answering every credit although it holds no backlog. That is a limit of
++the assertion, which this run does not exercise.
++
++The mutant check of the beam partition's release 1.2 configuration draws
++30 mutants over all modules. One expression of the beam merge tree that
++release 1.2 rewrote moves the draw, so that it differs from that of
++release 1.0. With the epoch rule rounds the check catches 26 of the 30
++(86.7 %, at least 85 % required) and 16 of 20 in control logic (80 %, at
++least 70 %). Without them the bench caught 25 of the 30 and the same 16
++of 20. The survivors of the draw over all modules are listed below with
++the test that catches each or the reason why none does.
++
++==========================================  ======================================================
++Survivor                                    Test or reason
++==========================================  ======================================================
++prefetch of channel 2: arrival tag stuck    Caught by the epochs run in all four epoch rule
++below 1 when read with tag 0 in the cycle   rounds. A word read in the cycle of an epoch change
++of an epoch change (tag != 0 for != 2)      keeps tag 0, so after the next change it is kept while
++                                            the older words held with it are discarded.
++beam: a marker in the saturate stage not    Not reached. A marker ends the wait as it enters the
++counted as pending                          tag stage, so the fault needs a resynchronisation word
++                                            right behind the marker, which starts a new wait while
++                                            the marker is in the saturate stage. The wait bound
++                                            then takes {in_shot[7:0], 0, 0} one cycle before the
++                                            marker sets the same value, unless a new group opened
++                                            in those two cycles. No run makes a link lose framing
++                                            right after a marker while another group opens.
++partition port: bit 7 of the held bound     Not reached. The held bound is shown only while the
++stuck at 1                                  root head is a record dropped by the epoch rule and
++                                            rec_ready was low. The top uses a beam's bound only
++                                            while that beam's port buffer is empty, which it must
++                                            reach in the cycles before the drop. The raised bound
++                                            can then reorder records only if the beam later sends
++                                            a record no more than 64 TOF units above the dropped
++                                            key, which the epoch rule keeps. That needs two hits
++                                            of one shot written on either side of an epoch change
++                                            and held in the beam through the next one, with a
++                                            record of another beam between their keys.
++root node: discard flag of a record loaded  Unobservable at the pins. The record loaded into the
++in the cycle of an epoch change stuck at 0  root in the cycle of the change is sent if the port
++                                            pops it in the next cycle. Every record ahead of it
++                                            has left, so the records that leave are still the
++                                            oldest ones, and the pins show the same as an epoch
++                                            change one cycle later, a latency that the
++                                            specification does not fix.
++leaf node 0: discard flag of a buffered     Equivalent at the pins. The record whose tag reaches
++record stuck at 0 in the cycle of an epoch  2 is marked one cycle late. If the root takes it in
++change                                      that cycle, it carries tag 2 and is dropped at the
++                                            root or the port instead, and CNT_DISCARD counts it
++                                            in the same way.
++==========================================  ======================================================
++
  5 Commands
  ==========
  
-@@ -343,5 +432,7 @@
+@@ -343,5 +506,7 @@
  rtl/ and tb/ and both patches applied.
  
  ``+trace_records`` prints every record with the time its hit was sent,
@@ -478,7 +552,79 @@ diff --git a/tb/ttm_tb_tests.svh b/tb/ttm_tb_tests.svh
      chip_reset_and_access(3);
      quick_setup(rng, 1);
      traffic(1);
-@@ -1651,4 +1790,99 @@
+@@ -1300,6 +1439,71 @@
+     end
+     read_counters(counters, 0);
+     void'(check_accounting(counters, base));
++
++    // A backlog of channel 2 of beam 0, written in the middle of an epoch,
++    // drains while the next epoch begins, and the output then stops until
++    // the epoch after it has begun. The records still in the beam are
++    // discarded, and the rest leave. One channel meets the epoch rule in
++    // the order in which its hits were written, so no hit may leave after
++    // an older hit of the backlog was discarded. Each round starts the
++    // laser 2.5 ns later, which moves the epoch change against the reads.
++    set_beam_mask(4'h1);
++    frontend[0].channel_weight = '{0, 0, 1, 0};
++    for (int round = 0; round < 4; round++) begin
++      int          first;
++      int          last;
++      int          discarded;
++      bit          reported;
++      logic [31:0] epoch_start;
++
++      epoch_start = (model.group | 32'h3F) + 1;
++      advance_to_group(epoch_start - 24);
++      #(real'(round) * 2.5);
++      beam_read(0, BEAM_CNT_DISCARD, discard_before);
++      rec_clock_on = 0;
++      first = model.next_hit;
++      frontend[0].hit_budget = 100;
++      frontend[0].active = 1;
++      laser_on = 1;
++      while (frontend[0].hit_budget != 0)
++        #(100.0);
++      frontend[0].active = 0;
++      last = model.next_hit;
++      while (model.group != epoch_start - 2)
++        #(10.0);
++      rec_clock_on = 1;
++      while (model.group != epoch_start)
++        #(1.0);
++      #(150.0);
++      rec_clock_on = 0;
++      while (model.group != epoch_start + 66)
++        #(50.0);
++      laser_on = 0;
++      rec_clock_on = 1;
++      fire_now();
++      drain();
++
++      discarded = 0;
++      reported = 0;
++      for (int h = first; h < last; h++)
++        if (!model.hit_done.exists(h))
++          discarded++;
++        else if (discarded != 0 && !reported) begin
++          report_error($sformatf("epoch rule, round %0d: hit %0d left after %0d older hits of its channel were discarded",
++                                 round, h, discarded));
++          reported = 1;
++        end
++      if (discarded == 0)
++        report_error($sformatf("epoch rule, round %0d: no hit of the backlog was discarded", round));
++      beam_read(0, BEAM_CNT_DISCARD, data);
++      if (counter_delta(data, discard_before) < discarded)
++        report_error($sformatf("epoch rule, round %0d: CNT_DISCARD rose by %0d for %0d discarded hits",
++                               round, counter_delta(data, discard_before), discarded));
++      $display("epoch rule, round %0d: %0d of %0d hits discarded", round, discarded, last - first);
++      void'(model.withdraw_expected());
++    end
++    frontend[0].channel_weight = '{1, 1, 1, 1};
++    set_beam_mask(4'hF);
+   endtask
+ 
+   // ------------------------------------------------------------
+@@ -1651,4 +1855,99 @@
      void'(check_accounting(counters, base));
      if (records_total == 0)
        report_error("bist_queued: no record left after the beams were enabled again");
