@@ -54,7 +54,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  prefetch: bit 7 of the age stuck at    Unreachable. It reads keys 193 to 255 shots behind as stale. An
  0 in the stale test of an entry        entry's key carries the shot of its beam's last marker, at most
                                         one shot behind the chip's when written into the FIFO. Before
-@@ -324,6 +335,158 @@
+@@ -324,6 +335,163 @@
                                         and once rec_clk runs both send the same records.
  =====================================  ================================================================
  
@@ -123,9 +123,9 @@ diff --git a/tb/README.rst b/tb/README.rst
 +
 +The rate at the partition ports and the top root is checked by three
 +assertions in the top merge. A popped port gives a credit in the next
-+cycle (port_credit). A port popped in four cycles running while its beam
-+answers every credit, which a beam does only from a backlog, still holds a
-+record (port_rate). Once the root writes, and for eight cycles every port
++cycle (port_credit). A port popped in four cycles running, each with a
++record arriving for a credit given two cycles before, which a beam does
++only from a backlog, still holds a record (port_rate). Once the root writes, and for eight cycles every port
 +is in use with its credits answered, no record is dropped and the output
 +FIFO has room, the root writes in every cycle (root_rate). The resets run
 +makes that burst: the output drains, beam 0 alone sends at the full word
@@ -133,10 +133,14 @@ diff --git a/tb/README.rst b/tb/README.rst
 +an output-path reset empties the output FIFO. After the release the run
 +requires a backlog in every beam larger than the top holds, no change of
 +TOP_DISCARD, and a run of at least 32 records of beam 0 at the pins. With
-+room_popped stuck at 0, port_credit fails in every run, and port_rate and
-+root_rate fail in this refill from 180 ns after the release. On release
-+1.2 a copy with both consequents inverted fails in every cycle of the
-+refill, which shows that the antecedents are met there.
++room_popped stuck at 0, port_credit fails in every run, and root_rate
++fails in this refill from 180 ns after the release. port_rate does not
++fail on that fault, since with a credit only every other cycle no four
++cycles running each bring a record. In its first form, which took a
++cycle with no credit in flight as answered, port_rate failed on the fault
++in this refill too, and on release 1.2 a copy of that form with both
++consequents inverted failed in every cycle of the refill, which shows
++that the antecedents are met there.
 +
 +The epochs run ends with four rounds of the epoch rule on one channel.
 +With rec_clk stopped, link 0 writes 100 hits into channel 2 of beam 0 in
@@ -156,10 +160,11 @@ diff --git a/tb/README.rst b/tb/README.rst
 +Beams 1 to 3 are taken out of BEAM_MASK for these rounds. With them in
 +it, the records of beam 0 wait at the top for the other beams' markers,
 +the port of beam 0 fills and its credits stop, and when the other beams'
-+markers release it the merge pops it four times running. port_rate then
-+fails on release 1.2, because a beam that had no credit counts as
-+answering every credit although it holds no backlog. That is a limit of
-+the assertion, which this run does not exercise.
++markers release it the merge pops it four times running. The first form
++of port_rate failed there on release 1.2, because it took a cycle with
++no credit in flight as answered although the beam held no backlog. The
++assertion now requires a record arriving for a credit in each of the
++four cycles.
 +
 +The mutant check of the beam partition's release 1.2 configuration draws
 +30 mutants over all modules. One expression of the beam merge tree that
@@ -213,7 +218,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  5 Commands
  ==========
  
-@@ -343,5 +506,7 @@
+@@ -343,5 +511,7 @@
  rtl/ and tb/ and both patches applied.
  
  ``+trace_records`` prints every record with the time its hit was sent,

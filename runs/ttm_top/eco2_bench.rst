@@ -17,7 +17,8 @@ exit status is 0 in both cases, since the verdict is the bench's last
 line.
 
 The following table gives the result of make eco2-bench-release on the
-working build of commit a15f54f, with the failing lines on release 1.1.
+working build of commits a15f54f and a0cf3d6 (the same lines at both),
+with the failing lines on release 1.1.
 
 ================  ====  ============  ===========  ================================================
 Run               Row   Release 1.1   Release 1.2  Failing lines on release 1.1
@@ -43,23 +44,33 @@ after spi_cs_n rose".
 
 The rate check of row T2 is made of assertions in the top merge
 (eco/rtl2.patch), because sign-off's bench rules keep the bench at the
-chip's pins. They pass on release 1.2 in all twelve runs. With a top
-port buffer's room_popped stuck at 0, applied by hand to a copy of the
-1.2 sources, test=resets failed in the refill that follows an
-output-path reset with every beam backlogged:
+chip's pins. port_credit asserts that a popped port gives its credit
+back in the next cycle, port_rate that a port popped in four cycles
+running, each with a record arriving for a credit, still holds a record,
+and root_rate that the root writes in every cycle once every port flows.
+They pass on release 1.2 in all twelve runs. With a top port buffer's
+room_popped stuck at 0, applied by hand to a copy of the 1.2 sources of
+commit a0cf3d6, test=resets failed with 11,848 failed assertions, among
+them root_rate in the refill that follows an output-path reset with
+every beam backlogged:
 
 ::
 
-  ttm_top_merge.sv:217 concurrent assertion failed, Time: 923636341, Scope: u_top_merge.g_rate[0].port_rate
-  ttm_top_merge.sv:224 concurrent assertion failed, Time: 923653289, Scope: u_top_merge.root_rate
-  ttm_top_merge.sv:214 concurrent assertion failed, Time: 285586511, Scope: u_top_merge.g_rate[1].port_credit
+  ttm_top_merge.sv:225 concurrent assertion failed, Time: 923653289, Scope: u_top_merge.root_rate
+  ttm_top_merge.sv:215 concurrent assertion failed, Time: 972785541, Scope: u_top_merge.g_rate[2].port_credit
 
-port_credit fails from the first pop of any run with that fault. The
-burst is shown to happen: with both consequents inverted in a scratch
-copy, port_rate of port 0 and root_rate fail in every cycle of the refill
-(923,627 to 923,932 ns), and the run checks at the pins that every beam
-holds a backlog (at least 533, 149, 166 and 160 records) and that 46
-records of beam 0 leave in a row.
+port_credit fails from the first pop of any run with that fault
+(11,818 times in this run), root_rate 30 times. port_rate does not fail
+on it, since with credits given only every other cycle no four cycles
+running each bring a record. In its first form, which also took a cycle
+without a credit in flight as answered, port_rate failed on the mutant
+too, but it also fired on correct RTL when a full port was popped four
+times running, and it was narrowed (commit a0cf3d6). The burst is shown
+to happen: with the consequents inverted in a scratch copy of the first
+form, port_rate of port 0 and root_rate failed in every cycle of the
+refill (923,627 to 923,932 ns), and the run checks at the pins that
+every beam holds a backlog (at least 533, 149, 166 and 160 records) and
+that 46 records of beam 0 leave in a row.
 
 All twelve runs passed on the 1.2 sources in the project's simulator
 and in Verilator. On release 1.1 only resets, links and bist_queued
