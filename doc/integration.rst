@@ -518,7 +518,7 @@ MISSED_GROUP       A link in soft reset with its LINK_EN bit at 1 now counts
                    1.1 such a link counted none.
 CNT_DISCARD        Words discarded while BIST clears the channels are no
                    longer counted. In release 1.1 CNT_DISCARD could rise by
-                   up to two per channel at BIST entry.
+                   up to three per channel at BIST entry.
 =================  ===========================================================
 
 The pins, pin order, outlines and the LEF views of both levels are those
