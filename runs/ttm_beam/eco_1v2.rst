@@ -44,7 +44,7 @@ clear buffer                    --       1 sg13g2_buf_2
 ==============================  =======  ====================================
 
 Sign-off's [frozen] check compared the final DEF with the 1.1 DEF (run
-ttm_beam-eco2 of the clean make signoff of release 1.2).
+ttm_beam-eco2 of the clean make signoff of commit a0cf3d6).
 
 ==================  ======  =======================================================
 [frozen] item       Result  Bound or note
