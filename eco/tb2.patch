@@ -54,7 +54,7 @@ diff --git a/tb/README.rst b/tb/README.rst
  prefetch: bit 7 of the age stuck at    Unreachable. It reads keys 193 to 255 shots behind as stale. An
  0 in the stale test of an entry        entry's key carries the shot of its beam's last marker, at most
                                         one shot behind the chip's when written into the FIFO. Before
-@@ -324,6 +335,163 @@
+@@ -324,6 +335,176 @@
                                         and once rec_clk runs both send the same records.
  =====================================  ================================================================
  
@@ -215,10 +215,23 @@ diff --git a/tb/README.rst b/tb/README.rst
 +                                            in the same way.
 +==========================================  ======================================================
 +
++The mutant check of the chip's release 1.2 configuration (ttm_top-eco2)
++draws almost the same mutants as release 1.1. The shot unit's missed
++group expression, which release 1.2 rewrote, moves one mutant of the
++draw over all modules to its resync term (bit 1 of missed_active and not
++grant stuck at 0), which the dead_link run catches; one mutant of the
++SPI slave keeps its expression under a new line number. It catches 27 of 30 over all modules and 14 of 20 in control
++logic, and its survivors are those of section 4.2, with the reasons
++given there: the discard carry, the lane AND and the rec_clk
++synchronizer over all modules, and the six control survivors of the
++table. The top port buffer's room_popped stuck at 0 among them is now
++caught by the rate assertions in every run, applied by hand, but the
++mutant check reads the RTL without its assertions, so it survives there.
++
  5 Commands
  ==========
  
-@@ -343,5 +511,7 @@
+@@ -343,5 +524,7 @@
  rtl/ and tb/ and both patches applied.
  
  ``+trace_records`` prints every record with the time its hit was sent,
