@@ -163,7 +163,7 @@ ECO2_CHECK_VARS = CHECKS=$(ECO2)/checks TOP_STAGE=final \
 
 .PHONY: eco2-checks eco2-antenna-strict eco2-estimates eco2-paths
 # The changed paths on the 1.1 layout and on the 1.2 layout
-eco2-paths: eco2-top
+eco2-paths: eco2-top $(foreach level,$(TOP_ECO) $(BEAM_ECO),$(level)/route_slow.spef $(level)/route_fast.spef)
 	$(MAKE) eco-paths $(ECO_CHECK_VARS) CHECKS=$(ECO2)/paths_1v1
 	$(MAKE) eco-paths $(ECO2_CHECK_VARS) CHECKS=$(ECO2)/paths_1v2
 

@@ -87,7 +87,8 @@ hold, shift, fast                  +0.077    +0.077
 The worst register path is still FIFO 2's level to its above_watermark
 register (+0.498 ns in 1.1, +0.500 ns after), which the ECO does not
 touch. The paths through the changed logic, measured flat at the chip
-with corner parasitics (make eco2-paths, runs/ttm_top/eco_paths_1v2.txt),
+with corner parasitics (make eco2-paths on the second clean build of a0cf3d6,
+runs/ttm_top/eco_paths_1v2.txt),
 are listed below in ns; the worst into the six registers is the
 prefetch count to a carry register.
 
