@@ -29,9 +29,10 @@ layout of its ECO, as section 1.4 describes, and release 1.2's from
 ``make eco2-handoff`` (section 1.6). Every release hands off the views
 listed below.
 
-The GDS files of releases 1.0 and 1.1 carried the time of their writing
-in each library and structure header, so their SHA-256 sums changed from
-build to build. make
+The GDS files of releases 1.0 and 1.1 were written with the time of their
+writing in each library and structure header, so their SHA-256 sums
+changed from build to build; since release 1.2 every GDS is written with
+zero time stamps. make
 eco-handoff on the clean build of commit 1c3ccec gave the same sums as
 runs/handoff_manifest_1v1.txt for 24 of its 26 files; the two GDS files
 differed, and a record-by-record comparison found the differences only
@@ -489,8 +490,9 @@ release 1.1. ``make eco2-handoff`` builds its views into
 ``build/eco2/handoff`` from the 1.2 ECO's database, final files and views
 of each level, each view made as in release 1.1 (section 1.4). Every GDS
 of release 1.2 is written with zero time stamps in its library and
-structure headers, so a rebuild of the same layout gives the same file,
-and every SHA-256 sum of the manifest can be reproduced.
+structure headers, so a rebuild of the same layout gives the same file.
+make eco2-handoff on two clean builds of commit a0cf3d6 gave the same 26
+SHA-256 sums (runs/handoff_manifest_1v2.txt).
 
 1.7 Changes in release 1.2
 --------------------------
@@ -521,8 +523,11 @@ CNT_DISCARD        Words discarded while BIST clears the channels are no
                    up to three per channel at BIST entry.
 =================  ===========================================================
 
-The pins, pin order, outlines and the LEF views of both levels are those
-of release 1.1.
+The pin order, the LEF views of both levels and the SDC files of both
+levels and modes of release 1.2 are identical to release 1.1's, as the
+SHA-256 sums of the two hand-off manifests show
+(``runs/handoff_manifest_1v1.txt`` and ``runs/handoff_manifest_1v2.txt``),
+and so is the pin margin table. Every other view differs.
 
 2 Pads and supplies
 ===================

@@ -59,3 +59,73 @@ u_spi.u_sync_cs_n stages        2        2 sg13g2_inv_1/2
 u_spi.bit_count[5:3]            3        6 sg13g2_inv_1/2
 missed_group_event[3:0]         4        2 sg13g2_nor4_2, 2 sg13g2_nor3_1
 ==============================  =======  ====================================
+
+Sign-off's [frozen] check compared the final DEF with the 1.1 DEF (run
+ttm_top-eco2 of the clean make signoff of commit a0cf3d6).
+
+==================  ======  =======================================================
+[frozen] item       Result  Bound or note
+==================  ======  =======================================================
+pins                0       kept
+pin_order           0       kept
+outline             0       kept
+placement           0       no start cell moved or removed
+clock_tree          0       kept, no register added
+cells_added         12      at most 12: 8 inverters, 4 gate copies
+cells_removed       0       at most 0
+cells_moved         0       at most 0
+cells_resized       0       --
+nets_rerouted       40      at most 44: 35 touched nets and up to a quarter more
+==================  ======  =======================================================
+
+The 20 fill cells under the new cells were taken out and 24 new ones
+(ECO2_FILLER_*) fill what was left of their sites. The 35 touched nets
+are the 12 new cells' nets and the D nets that the gate copies leave;
+the router moved 5 neighbours. The five registers whose reset value
+changed keep their names, which still carry synthesis's suffix for the
+old reset value (for example u_spi.u_sync_cs_n.stage1$_DFF_PP1_);
+sign-off's equivalence check matched each with the resynthesized
+register of the new reset value and proved every register's next state.
+
+Sign-off slack before (run ttm_top-eco of the clean make signoff of
+release 1.1, commit 1c3ccec) and after (run ttm_top-eco2), in ns, worst
+of each check:
+
+==================================  ========  ========
+Check, mode and corner              1.1       1.2 ECO
+==================================  ========  ========
+setup, func, slow                   +0.373    +0.373
+output setup (out_fclk), slow       +0.030    +0.030
+setup, func, typical                +1.089    +1.089
+setup, func, fast                   +1.246    +1.246
+hold, func, slow                    +0.179    +0.179
+hold, func, typical                 +0.108    +0.108
+hold, func, fast                    +0.064    +0.064
+output hold, func, slow             +0.205    +0.205
+output hold, func, fast             +0.428    +0.428
+setup, shift, slow                  +4.148    +4.148
+hold, shift, fast                   +0.064    +0.064
+==================================  ========  ========
+
+The out_fclk window keeps its +0.030 ns and no worst path of any check
+moved: the changed registers lie on paths with several nanoseconds of
+slack. The paths through the changed logic, measured flat at the chip
+with corner parasitics (make eco2-paths on the second clean build of
+a0cf3d6, runs/ttm_top/eco_paths_1v2.txt), are listed below in ns.
+
+======================================  =========  =========
+Path, check                             1.1        1.2 ECO
+======================================  =========  =========
+output pins (out_fclk window), setup    +0.044     +0.044
+into cs_n synchronizer, counter, setup  +4.561     +4.448
+from synchronizer, counter, setup       +1.356     +1.296
+into missed-group registers, setup      +2.431     +2.243
+into cs_n synchronizer, counter, hold   +0.254     +0.254
+into missed-group registers, hold       +0.257     +0.222
+======================================  =========  =========
+
+Power is 122.93 mW before and after (sign-off's power check). The
+bench's new checks and their results on release 1.1 are in
+runs/ttm_top/eco2_bench.rst. Sign-off's gate simulation ran the twelve
+runs on the final netlist, the resets run with its frames across rst_n
+among them, from three random starts and from all ones.
