@@ -152,7 +152,7 @@ T1     Chip control mutants survive at exactly the   medium    Each survivor get
        port buffer's room_popped, the prefetch's
        stale age test and the serializer's
        reset_ack.
-E4     An SPI frame begun before the core left       medium    The cs_n synchronizer resets to 0 and the     +test=resets (both cases;     open
+E4     An SPI frame begun before the core left       medium    The cs_n synchronizer resets to 0 and the     +test=resets (both cases;     closed
        reset is decoded. spi_cs_n held low across              bit counter to 56, where a frame's bits are   fails on 1.1), sign-off of
        an rst_n pulse, then a 56-bit write to CTRL:            ignored, so counting starts only once         ttm_top-eco2
        the write takes effect. rst_n pulsed in                 spi_cs_n has been seen high after reset
@@ -160,27 +160,42 @@ E4     An SPI frame begun before the core left       medium    The cs_n synchron
        from bit 0, so a misaligned read can clear a            register).
        read-to-clear status bit and drive read data
        inside the host's frame.
-E5     MISSED_GROUP[n] does not count while link n   low       The missed-group count is taken from the      +test=links (fails on 1.1),   open
+E5     MISSED_GROUP[n] does not count while link n   low       The missed-group count is taken from the      +test=links (fails on 1.1),   closed
        is in soft reset with LINK_EN[n] at 1,                  close, LINK_EN and the joined flags; the      sign-off of ttm_top-eco2
        because the count was built from the link's             resync stays on the link's active state
        active state, which leaves out a link in                (ECO of 4 gate copies at the chip).
        reset.
-E6     Words discarded at BIST entry are counted.    low       No discard is counted while the clear of      +test=bist_queued (fails on   open
+E6     Words discarded at BIST entry are counted.    low       No discard is counted while the clear of      +test=bist_queued (fails on   closed
        Head words that pass two epoch changes with             the BIST collar is asserted: discard_count    1.1), sign-off of
        rec_clk stopped are discarded one a cycle,              takes the carry of earlier cycles and the     ttm_beam-eco2
        and reads that return during the clear with             carry goes to 0 (ECO of 7 cells in the
-       tag 2 raise CNT_DISCARD by up to two per                partition).
-       channel.
-E7     spi_miso stays driven for two to three        low       The interface's pin table and section 1.4     every run (spi_miso checked   open
+       tag 2 raise CNT_DISCARD (by three a channel             partition).
+       in the bist_queued run).
+E7     spi_miso stays driven for two to three        low       The interface's pin table and section 1.4     every run (spi_miso checked   closed
        core_clk cycles after spi_cs_n rises inside             give the release: low from the third          at that edge after every
        the data bits of a read, where the pin table            core_clk edge after spi_cs_n rises. No        frame)
        said low while spi_cs_n is high.                        silicon change.
-T2     The tree's rate of one record per cycle is    medium    Assertions on the top merge measure the rate  +test=resets (burst after an  open
+T2     The tree's rate of one record per cycle is    medium    Assertions on the top merge measure the rate  +test=resets (burst after an  closed
        checked nowhere in the chip's bench. A top              at the partition ports and the top root in a  output-path reset; fails on
        port buffer's room_popped stuck at 0 halves             burst with room in the output FIFO and a      the mutant), sign-off
        that port's rate and survives the mutant                backlog at every port, and fail below one     mutants of ttm_top-eco2
        check.                                                  record per cycle.
 =====  ============================================  ========  ============================================  ============================  ======
+
+Rows E4 to E7 and T2 closed with the clean make signoff of release 1.2
+(commit a0cf3d6), whose 1.2 levels passed sign-off with the bench's
+twelve runs, and with make eco2-bench-release, in which the resets,
+links and bist_queued runs fail on release 1.1 and pass on 1.2
+(runs/ttm_top/eco2_bench.rst). E7 changes the interface alone, and its
+check was seen to fail once when moved one core_clk edge earlier. T2's
+assertions were seen to fail on a top port buffer's room_popped stuck at
+0, applied by hand; sign-off's mutant check reads the RTL without its
+assertions, so that mutant still survives there, and the chip's
+survivors of the 1.2 configuration are those of 1.1, with the reasons in
+the bench's README, section 4.2. The partition's draw moved with the
+1.2 RTL, and a new part of the epochs run catches one of its survivors
+(26 of 30); the bench's README, section 4.3, gives the reason for each
+of the other four.
 
 Rows E1 to E3, H1 and T1 closed with the clean make signoff of release
 1.1 (commit 1c3ccec), whose ECO levels passed sign-off with the ECO

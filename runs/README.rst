@@ -48,6 +48,14 @@ top-eco, make signoff      1c3ccec   sign-off     +0.030      0         +0.064  
 beam-eco, release run      0c486f7   release      +0.446      0         +0.077     0         clean       record 16 of 16
 top-eco, release run       0c486f7   release      +0.030      0         +0.064     0         stopped     26 checks passed, then stopped
 top-eco, release run       1c3ccec   release      +0.030      0         +0.064     0         clean       record 18 of 18
+beam-eco2, first run       86c4536   sign-off     +0.446      0         +0.077     0         clean       7 cells added, 0 moved
+top-eco2, first run        86c4536   sign-off     +0.030      0         +0.064     0         stale GDS   12 cells added, 0 moved
+top-eco2, whole run        a15f54f   sign-off     +0.030      0         +0.064     0         clean       30 passed, levels and record
+                                                                                                         open
+beam-eco2, make signoff    a15f54f   sign-off     +0.446      0         +0.077     0         clean       mutants 25 of 30, stopped
+beam-eco2, make signoff    a0cf3d6   sign-off     +0.446      0         +0.077     0         clean       321,916, core 1,722,268
+top-eco2, make signoff     a0cf3d6   sign-off     +0.030      0         +0.064     0         clean       833,062, core 9,051,073
+beam-eco2, release run     a0cf3d6   release      +0.446      0         +0.077     0         clean       record 16 of 16
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 Release 1.1 is a functional ECO on the routed 1.0 databases (records
@@ -67,6 +75,27 @@ left under 1.5 GB of memory, to keep the make signoff alive. Run alone
 on the clean build of 1c3ccec (56 minutes at 12 threads, 16 GB at its
 peak), it passed 32 checks, lvs, drc and mutants among them, record 18
 of 18 (runs/ttm_top/release_excerpt_1v1.txt).
+
+Release 1.2 is a second functional ECO on the routed 1.1 databases
+(records runs/ttm_beam/eco_1v2.rst and runs/ttm_top/eco_1v2.rst, bench
+record runs/ttm_top/eco2_bench.rst). The first runs of the 1.2 layouts
+(86c4536) passed every check that they ran at the partition. At the
+chip LVS failed, because the GDS had been merged from an earlier ECO
+database by a make process that was still running when the ECO stage
+was run again; with the GDS rebuilt, the whole run of the working build
+(a15f54f) passed 30 checks, and only levels and record, which need the
+partition's whole run and the recorded rows, were left. The first clean
+make signoff (a15f54f) failed at the partition's mutant check, 25 of 30
+against 26, since the 1.2 RTL had moved its draw; it was stopped, and
+the epochs run gained a check that catches one survivor (a0cf3d6).
+The second clean make signoff (a0cf3d6, 162 minutes) passed both 1.2
+levels (30 and 31 checks) and every own check on the 1.2 layout, and is
+the closing run of release 1.2. The partition's release run passed on
+that build (31 checks, record 16 of 16). A second clean build of the same
+commit, to GDS alone (38 minutes), reproduced every sum of the 1.2
+hand-off manifest.
+The chip's release run was started on the same build after the make
+signoff and had not ended when this table was last written.
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
 1 ps into a FIFO SRAM data pin at the fast corner, on rst_n timed as an

@@ -27,6 +27,20 @@ ttm_beam-eco,setup_slack_ns,0.445767
 ttm_beam-eco,synth_cells,14949
 ttm_beam-eco,timed_endpoints,14664
 ttm_beam-eco,wire_length_um,1.07906e+06
+ttm_beam-eco2,bench_input_mhits_per_s,99.38
+ttm_beam-eco2,bench_output_mrecords_per_s,24.99
+ttm_beam-eco2,cell_area_um2,321916
+ttm_beam-eco2,core_area_um2,1.72227e+06
+ttm_beam-eco2,die_area_um2,1.73553e+06
+ttm_beam-eco2,excepted_endpoints,0
+ttm_beam-eco2,exceptions,5
+ttm_beam-eco2,hold_slack_ns,0.076825
+ttm_beam-eco2,period_ns,8.474
+ttm_beam-eco2,power_mw,18.0246
+ttm_beam-eco2,setup_slack_ns,0.445773
+ttm_beam-eco2,synth_cells,14922
+ttm_beam-eco2,timed_endpoints,14664
+ttm_beam-eco2,wire_length_um,1.07939e+06
 ttm_top,bench_input_mhits_per_s,99.38
 ttm_top,bench_output_mrecords_per_s,24.99
 ttm_top,cell_area_um2,832786
@@ -59,3 +73,19 @@ ttm_top-eco,setup_slack_ns,0.030082
 ttm_top-eco,synth_cells,26631
 ttm_top-eco,timed_endpoints,29802
 ttm_top-eco,wire_length_um,4.19592e+06
+ttm_top-eco2,bench_input_mhits_per_s,99.38
+ttm_top-eco2,bench_output_mrecords_per_s,24.99
+ttm_top-eco2,cell_area_um2,833062
+ttm_top-eco2,core_area_um2,9.05107e+06
+ttm_top-eco2,die_area_um2,1.4234e+07
+ttm_top-eco2,excepted_endpoints,4928
+ttm_top-eco2,exceptions,19
+ttm_top-eco2,hold_slack_ns,0.064334
+ttm_top-eco2,max_delays_ns,8
+ttm_top-eco2,multicycles,-1
+ttm_top-eco2,period_ns,8.474
+ttm_top-eco2,power_mw,122.932
+ttm_top-eco2,setup_slack_ns,0.030083
+ttm_top-eco2,synth_cells,26568
+ttm_top-eco2,timed_endpoints,29802
+ttm_top-eco2,wire_length_um,4.19744e+06
