@@ -95,7 +95,8 @@ that build (31 checks, record 16 of 16). A second clean build of the same
 commit, to GDS alone (38 minutes), reproduced every sum of the 1.2
 hand-off manifest.
 The chip's release run was started on the same build after the make
-signoff and had not ended when this table was last written.
+signoff; it had passed every check that had ended when it was stopped
+unfinished, with lvs, drc, levels, goals and record still running.
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
 1 ps into a FIFO SRAM data pin at the fast corner, on rst_n timed as an
