@@ -56,6 +56,7 @@ beam-eco2, make signoff    a15f54f   sign-off     +0.446      0         +0.077  
 beam-eco2, make signoff    a0cf3d6   sign-off     +0.446      0         +0.077     0         clean       321,916, core 1,722,268
 top-eco2, make signoff     a0cf3d6   sign-off     +0.030      0         +0.064     0         clean       833,062, core 9,051,073
 beam-eco2, release run     a0cf3d6   release      +0.446      0         +0.077     0         clean       record 16 of 16
+top-eco2, release run      a0cf3d6   release      +0.030      0         +0.064     0         clean       record 18 of 18
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 Release 1.1 is a functional ECO on the routed 1.0 databases (records
@@ -94,9 +95,12 @@ the closing run of release 1.2. The partition's release run passed on
 that build (31 checks, record 16 of 16). A second clean build of the same
 commit, to GDS alone (38 minutes), reproduced every sum of the 1.2
 hand-off manifest.
-The chip's release run was started on the same build after the make
-signoff; it had passed every check that had ended when it was stopped
-unfinished, with lvs, drc, levels, goals and record still running.
+The chip's release run was first started on the same build after the
+make signoff; it had passed every check that had ended when it was
+stopped unfinished, with lvs, drc, levels, goals and record still
+running. Run again alone on that build (72 minutes at 14 threads), it
+passed 32 checks, lvs and drc among them, record 18 of 18
+(runs/ttm_top/release_excerpt_1v2.txt).
 
 The beam's first sign-off run (39ad682) failed only on a hold miss of
 1 ps into a FIFO SRAM data pin at the fast corner, on rst_n timed as an
