@@ -167,6 +167,7 @@ equiv-beam: $(BEAM)/place.odb
 -include scripts/units.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include gated/gated.mk
 
 # ----------------------------------------------------------------
 # Continuous integration

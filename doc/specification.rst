@@ -1061,3 +1061,108 @@ cells, 2,153 registers) and the four link FIFOs (3,866 cells, 1,088
 registers) take 17,030 cells between them, the whole estimate. The top
 merge's share grew by 232 cells from the RTL at its freeze, when a node
 began to work out the stale flag of the key that it takes (section 5.4).
+
+13 Power
+========
+
+Release 2.0 lowers the power of both levels at the sign-off workload
+and keeps the function of release 1.2 at every pin and interface
+register. The figures of this section come from sign-off's power check
+on the 1.2 layouts, in the clean make signoff of commit a0cf3d6 (runs
+ttm_beam-eco2 and ttm_top-eco2). The run record is runs/power_1v2.rst,
+made by scripts/power_units.py from the run's figures and instance
+table.
+
+13.1 Release 1.2 breakdown
+--------------------------
+
+The workload runs 799 us of the bench at 118 MHz with typical cells and
+extracted wires. It is light: in_valid of a partition is high in 2.7%
+of its cycles and rec_valid in 1.1%, the front-end frames fill 12.6% of
+fe_clk cycles and out_valid is high 20.8% of the time. The registers and
+their clock tree therefore take nearly all of the power that the logic
+draws, whether a register loads or holds.
+
+==========================  ============  ============
+Figure (mW)                 ttm_beam      ttm_top
+==========================  ============  ============
+power_mw                    18.02         122.93
+clock_power_mw              4.10          9.00
+sequential_power_mw         13.67         21.31
+combinational_power_mw      0.13          0.71
+macro_power_mw              0.13          72.10
+pad_power_mw                0             19.80
+==========================  ============  ============
+
+The top's macro power is that of the four partitions (4 x 18.02 mW) and
+its SRAMs. Without the pads the chip draws 103.13 mW, and the top's own
+logic 31.03 mW. A register costs about 4.7 uW at 118 MHz (13.67 mW over
+2,920 in the partition, 9.77 mW over 2,093 in the top merge) and about
+1.3 uW more in the leaf nets of the tree. The output FIFO, whose 32
+entries were gated in 1.0, shows what a gate saves: its 2,097 registers
+draw 0.34 mW in all. The output pads draw 19.74 mW into the 10 pF loads
+(out_fclk alone 12.37 mW) and do not change.
+
+The largest units, by the power of their registers, are listed below.
+
+====================================  ==========  ===========
+Unit                                  Registers   Power (mW)
+====================================  ==========  ===========
+ttm_beam: merge tree (u_tree)         1,049       4.68
+ttm_beam: registers (u_regs)          856         4.21
+ttm_beam: pipeline stages             578         2.77
+ttm_beam: channel FIFOs, four         352         1.61
+ttm_top: top merge                    2,093       9.77
+ttm_top: link receivers, four         1,456       5.68
+ttm_top: shot unit                    330         1.70
+ttm_top: registers and register bus   513         2.52
+ttm_top: SPI, BIST, reset control     206         1.00
+====================================  ==========  ===========
+
+13.2 Clock gates
+----------------
+
+Every gate is an instance of the clock-gate wrapper (sg13g2_slgcp_1) in
+the RTL, with its test enable (SCE) on scan_en, so that shift clocks
+every register. Synthesis infers no gate of its own. A gate's clock
+pin costs 15.1 fJ per cycle (7.6 fJ rising and 7.5 fJ falling at the
+typical corner), 1.8 uW at 118 MHz, and it loads the tree like one
+register. A held register behind a gate saves about 6 uW, so a gate
+pays for itself from one register. The minimum width of a gated group
+is 4 bits. At that width a gate costs under a tenth of what it saves
+while the group holds, and the hold multiplexers that it replaces
+(4 x 18.1 um2 of sg13g2_mux2_1) outweigh its 30.8 um2. Narrower groups
+keep their multiplexers.
+
+13.3 Expected saving
+--------------------
+
+The saving of each step is estimated from the breakdown. For step a,
+a synthesis of the 1.2 partition RTL with gates inferred (for this
+estimate only) finds 1,637 of its 2,920 registers in 350 groups of 4
+bits or more under an enable: 819 in the merge tree, 530 in the
+register block, 152 in the channel FIFOs and 136 in the pipeline
+stages. At the workload these hold in about 97% of cycles. At the top
+the share of the merge tree (78%) is taken for the port buffers and
+nodes of the top merge, and the link FIFO entries hold in about 87% of
+fe_clk cycles.
+
+======  ==========================================  ==========  ==========
+Step    Registers                                   ttm_beam    ttm_top
+======  ==========================================  ==========  ==========
+a       groups that already hold under an enable    8.8 mW      16 mW
+b       pipeline stages that load every cycle but   up to       none
+        are read only with a valid word             2.3 mW
+c       the top root's bound registers, where the   none        0.2 mW at
+        1.2 netlist holds them                                  most
+======  ==========================================  ==========  ==========
+
+Step a saves 1,637 x 6.0 uW x 0.97 less 350 x 2.1 uW for the gates
+(each gate's clock pin and its load on the tree), about 8.8 mW, in the
+partition. At the top it saves about 9.3 mW in the top merge, 4.7 mW in
+the link FIFOs and 2 to 3 mW in the registers, the register bus, the
+shot unit, SPI and BIST. Step b applies only to registers whose value
+is never used while held and that reach no port, and each needs a proof
+at its module's ports (section 13.4). The partition is then expected at
+about 9 mW (14.4 mW goal) and the chip without its pads at about 51 mW
+against 103.13 mW (82.50 mW goal).
