@@ -172,31 +172,49 @@ equiv-beam: $(BEAM)/place.odb
 # ----------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------
-# The README's test command. Each sign-off run has its own folder.
+# The README's test command. The sources and design files are made
+# first; then the function checks and the layout checks of release 2.0
+# run side by side, each at THREADS. Each sign-off run has its own
+# folder.
 SIGNOFF_CI := build/signoff
 CI_CHECKS  := lock,design,bench,coverage,mutants
-# The ECOs' configurations read the patched copies of the sources
-CI_ECO_CHECKS := lock,design,bench
+# Releases 1.0 to 1.2 keep their configurations readable and locked
+CI_RELEASE_CHECKS := lock,design
+CI_BEAM_CONFIG ?= signoff/ttm_beam.toml
+CI_TOP_CONFIG  ?= signoff/ttm_top.toml
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-sources ci-function ci-layout ci-early
 
-ci: ci-function eco-bench-release eco2-bench-release ci-flow equiv-beam ci-early
+ci: ci-sources
+	$(MAKE) -j2 ci-function ci-layout
 
-ci-function: eco-design-files eco2-design-files
-	$(SIGNOFF) run signoff/ttm_beam.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_function
-	$(SIGNOFF) run signoff/ttm_top.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_function
-	$(SIGNOFF) run signoff/ttm_beam_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_eco_function
-	$(SIGNOFF) run signoff/ttm_top_eco.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_eco_function
-	$(SIGNOFF) run signoff/ttm_beam_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_eco2_function
-	$(SIGNOFF) run signoff/ttm_top_eco2.toml --only $(CI_ECO_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_eco2_function
+ci-sources: eco-design-files eco2-design-files gated-design-files
+
+ci-function:
+	$(SIGNOFF) run signoff/ttm_beam_gated.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_gated_function
+	$(SIGNOFF) run signoff/ttm_top_gated.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_gated_function
+	for config in ttm_beam ttm_top ttm_beam_eco ttm_top_eco ttm_beam_eco2 ttm_top_eco2; do \
+		$(SIGNOFF) run signoff/$$config.toml --only $(CI_RELEASE_CHECKS) -j $(THREADS) \
+			--out $(SIGNOFF_CI)/ci_$${config}_function || exit 1; \
+	done
+
+# Release 2.0's partition through placement with its floorplan, scan and
+# equivalence checks, the proofs against release 1.2, and the early
+# check of both levels. The top's synthesis reads the partition's views,
+# so the partition is routed for them.
+ci-layout:
+	$(GATED_MAKE) ci-flow
+	$(GATED_MAKE) equiv-beam
+	$(MAKE) gated-proofs
+	$(GATED_MAKE) ci-early CI_BEAM_CONFIG=signoff/ttm_beam_gated.toml CI_TOP_CONFIG=signoff/ttm_top_gated.toml
 
 # Constraints of every level before routing: the placed beam, and the
 # synthesized top, which CI does not place
 $(BEAM)/place.def: $(BEAM)/place.odb ;
 
 ci-early: $(BEAM)/place.def $(TOP)/synth.v
-	$(SIGNOFF) run signoff/ttm_beam.toml --early $(BEAM)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_early
-	$(SIGNOFF) run signoff/ttm_top.toml --early $(TOP)/synth.v -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_early
+	$(SIGNOFF) run $(CI_BEAM_CONFIG) --early $(BEAM)/place.def -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_early
+	$(SIGNOFF) run $(CI_TOP_CONFIG) --early $(TOP)/synth.v -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_early
 
 # ----------------------------------------------------------------
 # Sign-off

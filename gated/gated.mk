@@ -30,3 +30,49 @@ gated-source: $(GATED_SRC)/ready
 $(GATED_SRC)/rtl.md5: $(GATED_SRC)/ready FORCE
 	@md5sum $(GATED_SRC)/rtl/*/*.sv > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ----------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------
+# Release 2.0 runs the stages of release 1.0 in a make of its own, on
+# the 2.0 sources and in its own folders. Its differences in the flow
+# come from the settings files that the stages source last.
+GATED_BEAM := $(GATED)/ttm_beam
+GATED_TOP  := $(GATED)/ttm_top
+GATED_BEAM_RTL = $(addprefix $(GATED_SRC)/,$(BEAM_RTL) rtl/top/ttm_clock_gate.sv)
+GATED_TOP_RTL  = $(addprefix $(GATED_SRC)/,$(TOP_RTL))
+GATED_BEAM_VARIANT := flow/ttm_beam/gated.tcl
+GATED_TOP_VARIANT  := flow/ttm_top/gated.tcl
+
+GATED_MAKE = BEAM_VARIANT=$(GATED_BEAM_VARIANT) TOP_VARIANT=$(GATED_TOP_VARIANT) $(MAKE) \
+	BEAM=$(GATED_BEAM) TOP=$(GATED_TOP) CHECKS=$(GATED)/checks HANDOFF=$(GATED)/handoff \
+	BEAM_RTL="$(GATED_BEAM_RTL)" TOP_RTL="$(GATED_TOP_RTL)" \
+	BEAM_SETTINGS="$(BEAM_SETTINGS) $(GATED_BEAM_VARIANT)" \
+	TOP_SETTINGS="$(TOP_SETTINGS) $(GATED_TOP_VARIANT)"
+
+.PHONY: gated-synth gated-place-beam gated-beam gated-top gated-equiv-beam gated-floorplan-check
+
+gated-synth: gated-source
+	$(GATED_MAKE) synth-beam
+
+gated-place-beam: gated-source
+	$(GATED_MAKE) place-beam
+
+gated-beam: gated-source
+	$(GATED_MAKE) gds-beam abstract-beam
+
+gated-top: gated-beam
+	$(GATED_MAKE) gds-top
+
+gated-equiv-beam: gated-source
+	$(GATED_MAKE) equiv-beam
+
+gated-floorplan-check: gated-source
+	$(GATED_MAKE) ci-flow
+
+# ----------------------------------------------------------------
+# Design files
+# ----------------------------------------------------------------
+.PHONY: gated-design-files
+gated-design-files: $(GATED_SRC)/ready
+	python3 scripts/design_files.py --gated --check

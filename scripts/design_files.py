@@ -10,7 +10,9 @@ designs/ttm_top_eco.json and designs/ttm_beam_eco.json, which read the
 patched copy that `make eco-source` leaves in build/eco/src, with the runs
 of its tb/runs.txt; --eco2 writes designs/ttm_top_eco2.json and
 designs/ttm_beam_eco2.json from build/eco2/src (`make eco2-source`) in the
-same way. With --check it writes nothing and fails where a
+same way, and --gated writes designs/ttm_top_gated.json and
+designs/ttm_beam_gated.json from build/gated/src (`make gated-source`),
+whose partition also reads the clock-gate wrapper. With --check it writes nothing and fails where a
 committed file differs from what it would write; --top-file names another
 file to compare in place of the top's.
 """
@@ -39,9 +41,15 @@ BENCH_FILES = ["tb/ttm_ref_pkg.sv", "tb/ttm_tb_pkg.sv"] + sorted(
     str(p.relative_to(ROOT)) for p in (ROOT / "tb").glob("*.sv")
     if p.name not in ("ttm_ref_pkg.sv", "ttm_tb_pkg.sv", "ttm_tb.sv")
 ) + ["tb/ttm_tb.sv"]
+GATED = "--gated" in sys.argv[1:]
 ECO2 = "--eco2" in sys.argv[1:]
 ECO = "--eco" in sys.argv[1:] or ECO2
-SOURCE = "build/eco2/src/" if ECO2 else "build/eco/src/" if ECO else ""
+SOURCE = ("build/gated/src/" if GATED else "build/eco2/src/" if ECO2
+          else "build/eco/src/" if ECO else "")
+# The 2.0 partition gates its registers through the top's wrapper
+BEAM_OWN_FILES = BEAM_FILES
+if GATED:
+    BEAM_OWN_FILES = BEAM_FILES[:-1] + ["rtl/top/ttm_clock_gate.sv"] + BEAM_FILES[-1:]
 RUNS = [line.strip() for line in (ROOT / SOURCE / "tb/runs.txt").read_text().splitlines()
         if line.strip() and not line.startswith("#")]
 
@@ -87,10 +95,12 @@ top = common("ttm_top", [SOURCE + name for name in BEAM_FILES + TOP_FILES], top_
 beam_bench = dict(bench)
 beam_bench["files"] = [SOURCE + name for name in TOP_FILES + BENCH_FILES]
 beam_bench["instance"] = "dut.u_beam0"
-beam = common("ttm_beam", [SOURCE + name for name in BEAM_FILES], [CORE_CLOCK],
+beam = common("ttm_beam", [SOURCE + name for name in BEAM_OWN_FILES], [CORE_CLOCK],
               ["constraints/ttm_beam_func.sdc"], beam_bench)
 
-if ECO2:
+if GATED:
+    outputs = {"designs/ttm_top_gated.json": top, "designs/ttm_beam_gated.json": beam}
+elif ECO2:
     outputs = {"designs/ttm_top_eco2.json": top, "designs/ttm_beam_eco2.json": beam}
 elif ECO:
     outputs = {"designs/ttm_top_eco.json": top, "designs/ttm_beam_eco.json": beam}
@@ -104,7 +114,7 @@ if "--check" in sys.argv[1:]:
     stale = [name for name, content in outputs.items()
              if not (ROOT / name).exists() or json.loads((ROOT / name).read_text()) != content]
     for name in stale:
-        print(f"FAIL {name} differs from the sources; run scripts/design_files.py{' --eco2' if ECO2 else ' --eco' if ECO else ''}")
+        print(f"FAIL {name} differs from the sources; run scripts/design_files.py{' --gated' if GATED else ' --eco2' if ECO2 else ' --eco' if ECO else ''}")
     if stale:
         sys.exit(1)
     print("PASS design files agree with the sources: " + ", ".join(outputs))

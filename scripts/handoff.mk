@@ -49,7 +49,7 @@ HANDOFF_INPUTS = $(call handoff_unique,$(HANDOFF_DB_ttm_top) $(HANDOFF_TOP_RUN)/
 	$(HANDOFF_BEAM_RUN)/ttm_beam.gds $(HANDOFF_BEAM_RUN)/ttm_beam.lef \
 	$(foreach corner,$(BEAM_CORNERS),$(HANDOFF_BEAM_RUN)/ttm_beam_$(corner).lib) \
 	$(foreach corner,slow typ fast,$(call handoff_corner,$(HANDOFF_TOP_LIB_SPEF),$(corner))) \
-	$(wildcard constraints/*.sdc) $(BEAM_SETTINGS) $(TOP_FLOW)/settings.tcl)
+	$(wildcard constraints/*.sdc) $(BEAM_SETTINGS) $(TOP_SETTINGS))
 
 $(HANDOFF_WORK)/inputs.md5: FORCE | handoff-partition
 	@mkdir -p $(@D)

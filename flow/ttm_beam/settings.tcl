@@ -138,3 +138,12 @@ set hold_margin    0.15
 # Decaps in place of the wide fillers raise the Activ density, which
 # the chip's density rule needs.
 set fill_cells {sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------
+# Release values
+# ----------------------------------------------------------------
+# A release laid out by the same scripts sets its own values in a file
+# that make names
+if {[info exists ::env(BEAM_VARIANT)]} {
+  source $::env(BEAM_VARIANT)
+}

@@ -23,29 +23,7 @@ proc pad_of {port} {
   error "port $port reaches no pad cell"
 }
 
-# ----------------------------------------------------------------
-# Clock trees
-# ----------------------------------------------------------------
-# Leaf clusters of eight sinks at most, because the library's fanout
-# limit binds clock nets too. The core tree runs from the north pad to
-# the partitions' clock pins, the clock gates of the output FIFO and
-# the top's registers; the partitions' own insertion, from their timing
-# views, is taken into the balance. Each link clock gets its own small
-# tree behind the clock wrapper's inverter, and rec_clk one over the
-# output registers at their pads.
-clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew -max_slew $clock_max_slew
-
-set_propagated_clock [all_clocks]
-
-# ----------------------------------------------------------------
-# Output window
-# ----------------------------------------------------------------
-# The window of plus or minus 1.0 ns leaves each pin about 0.1 ns
-# either way at the slow corner, so every output way is built alike by
-# hand: one kind of register, whose Q sees only two buffers beside it,
-# one to the pad and one to the register's other loads. The cells and
-# nets of these ways and of out_fclk are kept from repair, which would
-# time them with a clock as data.
+# The driver of a net, and a new placed cell
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -62,6 +40,80 @@ proc add_cell {master name x y} {
   return $cell
 }
 
+# ----------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------
+# Leaf clusters of eight sinks at most, because the library's fanout
+# limit binds clock nets too. The core tree runs from the north pad to
+# the partitions' clock pins, the clock gates of the output FIFO and
+# the top's registers; the partitions' own insertion, from their timing
+# views, is taken into the balance. Each link clock gets its own small
+# tree behind the clock wrapper's inverter, and rec_clk one over the
+# output registers at their pads.
+#
+# With an output branch, the output registers and out_fclk's delay cells
+# are moved behind one buffer before the trees are built, so that both
+# clock arrivals share every cell above it at each corner. The tree
+# builder treats that buffer like a gate, and a copy of it would split
+# the branch, so no gate of the clock network is copied.
+set cts_options {}
+if {$output_branch} {
+  set branch_registers {}
+  set branch_ports [list out_valid]
+  for {set bit 0} {$bit < 16} {incr bit} {
+    lappend branch_ports "out_data\[$bit\]"
+  }
+  foreach port $branch_ports {
+    set register [[driver_of [[[pad_of $port] findITerm c2p] getNet]] getInst]
+    while {![string match sg13g2_*df* [[$register getMaster] getName]]} {
+      set register [[driver_of [[$register findITerm A] getNet]] getInst]
+    }
+    lappend branch_registers $register
+  }
+  # The first delay cell is the one that no other delay cell drives
+  foreach inst [$block getInsts] {
+    if {[string match u_forward_delay.gen_stage* [plain_name $inst]]} {
+      set source [[driver_of [[$inst findITerm A] getNet]] getInst]
+      if {![string match u_forward_delay.gen_stage* [plain_name $source]]} {
+        set forward_first $inst
+      }
+    }
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach register $branch_registers {
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $branch_registers]
+  set branch [add_cell $output_branch_cell rec_clk_output_branch [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+  set branch_net [odb::dbNet_create $block rec_clk_output]
+  $branch_net setSigType CLOCK
+  [$branch findITerm A] connect [[$forward_first findITerm A] getNet]
+  [$branch findITerm X] connect $branch_net
+  foreach pin [concat [lmap register $branch_registers {$register findITerm CLK}] [list [$forward_first findITerm A]]] {
+    $pin disconnect
+    $pin connect $branch_net
+  }
+  global_connect
+  detailed_placement
+  puts "cts: [$branch getName] drives $count output registers and [plain_name $forward_first]"
+  lappend cts_options -no_gate_clones
+}
+clock_tree_synthesis {*}$cts_options -sink_clustering_size 8 -max_skew $clock_max_skew -max_slew $clock_max_slew
+
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------
+# Output window
+# ----------------------------------------------------------------
+# The window of plus or minus 1.0 ns leaves each pin about 0.1 ns
+# either way at the slow corner, so every output way is built alike by
+# hand: one kind of register, whose Q sees only two buffers beside it,
+# one to the pad and one to the register's other loads. The cells and
+# nets of these ways and of out_fclk are kept from repair, which would
+# time them with a clock as data.
 set window_cells {}
 set window_nets {}
 set pad_buffers {}

@@ -150,3 +150,16 @@ set pad_drivers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set forward_delays  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 # Output pins switch within this much of the out_fclk edge at the pins
 set output_window   1.0
+# The output registers and out_fclk's delay cells on a rec_clk branch of
+# their own, behind one buffer of this kind (1 on, 0 off)
+set output_branch      0
+set output_branch_cell sg13g2_buf_16
+
+# ----------------------------------------------------------------
+# Release values
+# ----------------------------------------------------------------
+# A release laid out by the same scripts sets its own values in a file
+# that make names
+if {[info exists ::env(TOP_VARIANT)]} {
+  source $::env(TOP_VARIANT)
+}

@@ -4,6 +4,7 @@
 
 TOP      := build/ttm_top
 TOP_FLOW := flow/ttm_top
+TOP_SETTINGS := $(TOP_FLOW)/settings.tcl
 export TOP_BUILD = $(TOP)
 TOP_SDC  := constraints/ttm_top_func.sdc
 TOP_RTL  := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/merge/*.sv)) \
@@ -51,7 +52,7 @@ $(TOP)/floorplan.odb: $(TOP)/floorplan.md5
 		$(call layout,$(TOP_FLOW)/floorplan.tcl) > $(TOP)/floorplan.log 2>&1
 
 # Scan flip-flops, before the grid
-$(TOP)/scan.md5: $(TOP)/floorplan.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_FLOW)/settings.tcl FORCE
+$(TOP)/scan.md5: $(TOP)/floorplan.odb $(TOP_FLOW)/scan_swap.tcl $(TOP_SETTINGS) FORCE
 	$(stamp)
 $(TOP)/scan.odb: $(TOP)/scan.md5
 	rm -f $@
@@ -65,7 +66,7 @@ $(TOP)/pdn.odb: $(TOP)/pdn.md5
 	$(call layout,$(TOP_FLOW)/pdn.tcl) > $(TOP)/pdn.log 2>&1
 
 # Placement, scan chains, repair and the placed timing at the slow corner
-$(TOP)/placed.md5: $(TOP)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/settings.tcl \
+$(TOP)/placed.md5: $(TOP)/pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl $(TOP_SETTINGS) \
 		$(TOP_SDC) $(TOP_BEAM_LIB) FORCE
 	$(stamp)
 $(TOP)/placed.odb: $(TOP)/placed.md5
@@ -74,7 +75,7 @@ $(TOP)/placed.odb: $(TOP)/placed.md5
 
 # Clock trees and repair at the slow corner, then hold repair at the
 # fast corner, each corner in a session of its own
-TOP_STAGE_TCL := $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/reports.tcl tools/layout_hooks.tcl $(TOP_SDC)
+TOP_STAGE_TCL := $(TOP_SETTINGS) $(TOP_FLOW)/reports.tcl tools/layout_hooks.tcl $(TOP_SDC)
 $(TOP)/cts.md5: $(TOP)/placed.odb $(TOP_FLOW)/cts.tcl $(TOP_STAGE_TCL) $(TOP_BEAM_LIB) FORCE
 	$(stamp)
 $(TOP)/cts.odb: $(TOP)/cts.md5

@@ -1,0 +1,195 @@
+# ------------------------------------------------------------------
+# ttm_top_gated.toml  Chip top sign-off of release 2.0
+# ------------------------------------------------------------------
+
+include = "signoff/ttm_top.limits.toml"
+name    = "ttm_top-gated"
+design  = "designs/ttm_top_gated.json"
+
+# A 3.6 x 4.0 mm die with fill: every tool gets three times its time
+patience = 3
+
+# Build folders of the chip and of the partition views it was built on;
+# -D build=... -D beam=... read a layout built elsewhere
+[vars]
+build = "build/gated/ttm_top"
+beam  = "build/gated/ttm_beam"
+
+[files]
+synth = "$build/synth.v"
+def   = "$build/final.def"
+gds   = "$build/ttm_top.gds"
+
+# ------------------------------------------------------------------
+# Goals of the release
+# ------------------------------------------------------------------
+# The output pads drive the board's 10 pF and do not change, so the goal
+# is on the power without them: 80% of release 1.2's 103.13 mW (122.93
+# less 19.80 mW of pads), and the whole below 1.2's 122.93 mW.
+[[goal]]
+figure = "power_without_pads_mw"
+value  = "power_mw - pad_power_mw"
+max    = 82.50
+
+[[goal]]
+figure = "power_mw"
+max    = 122.93
+
+# The die that follows the derived partition outline (specification,
+# section 13.5)
+[[goal]]
+figure = "die_area_um2"
+max    = 14234000
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/ttm_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/ttm_top_shift.sdc"]
+
+# ------------------------------------------------------------------
+# Hardened partition and memories
+# ------------------------------------------------------------------
+[[macro]]
+name = "ttm_beam"
+lef  = "$beam/ttm_beam.lef"
+gds  = "$beam/ttm_beam.gds"
+lib  = { slow = "$beam/ttm_beam_slow_1p08V_125C.lib", typical = "$beam/ttm_beam_typ_1p20V_25C.lib", fast = "$beam/ttm_beam_fast_1p32V_m40C.lib" }
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+# ------------------------------------------------------------------
+# Pad cells
+# ------------------------------------------------------------------
+# The flow platform's bond pad, which the pad ring places over every pad
+# cell, and the ring's corner cell. Neither stands in the RTL; the
+# corner's LEF brings those of the other I/O cells.
+[[macro]]
+name = "bondpad_70x70"
+lef  = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds  = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib  = { slow = "views/bondpad_70x70.lib", typical = "views/bondpad_70x70.lib", fast = "views/bondpad_70x70.lib" }
+model = ["views/bondpad_70x70.sv"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef"
+gds  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/gds/sg13g2_io.gds"
+
+# ------------------------------------------------------------------
+# Pad corners: the I/O cells' Liberty beside the core cells'
+# ------------------------------------------------------------------
+[[corner]]
+name      = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name      = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name      = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# ------------------------------------------------------------------
+# Board load on the output pads
+# ------------------------------------------------------------------
+# Every output drives the specification's 10 pF board load, which lies
+# above the output pad's own Liberty limits (2.1 pF at the slow corner)
+# but inside the range of its delay tables.
+[[timing.macro_pin]]
+name = [
+  "g_pad_out_data[0].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[1].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[2].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[3].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[4].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[5].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[6].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[7].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[8].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[9].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[10].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[11].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[12].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[13].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[14].u_pad_out_data.u_pad/pad",
+  "g_pad_out_data[15].u_pad_out_data.u_pad/pad",
+  "g_pad_scan[0].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[1].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[2].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[3].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[4].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[5].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[6].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[7].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[8].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[9].u_pad_scan_out.u_pad/pad",
+  "g_pad_scan[10].u_pad_scan_out.u_pad/pad",
+  "u_pad_out_fclk.u_pad/pad",
+  "u_pad_out_valid.u_pad/pad",
+  "u_pad_spi_miso.u_pad/pad",
+]
+reason = "the specification's 10 pF board load on every output lies above the output pad's Liberty limit and inside its tables"
+
+# ------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------
+# Reset assertion reaches every register at once, through the
+# synchronizers' asynchronous clears; only the release is synchronous.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "reset assertion: rst_n clears every reset synchronizer at once and is held for at least two cycles of the slowest clock (specification, resets), so a register that samples a cleared register during assertion holds a value that no state or output uses until the release, which each domain's synchronizer times"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset_ctrl.link_hold_n", "u_reset_ctrl.gen_link[*].u_fe_sync.stage2"]
+modes  = ["func"]
+reason = "a link soft reset from a core_clk register clears the link's reset synchronizers, whose outputs alone reach the link clock's registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spi_sclk", "spi_mosi", "spi_cs_n"]
+reason = "SPI pins, asynchronous to core_clk, each into a two-stage synchronizer and oversampled on core_clk; spi_sclk high and low times of at least 45 ns (interface, SPI) span five core_clk cycles"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_link_rx.u_fifo.write_gray", "g_link[*].u_link_rx.u_fifo.read_gray",
+          "u_out_fifo.write_gray", "u_out_fifo.read_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_link_rx.loss_toggle", "g_link[*].u_link_rx.u_assembler.framed_q",
+          "u_reset_ctrl.out_request", "u_serializer.reset_ack"]
+reason = "level or toggle flags held for many cycles of the receiving clock: framing loss and framed state of a link, and the output path's reset request and acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_link[*].u_link_rx.u_fifo.memory"]
+reason = "link FIFO words, written a cycle before the write pointer moves and read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_out_fifo.g_entry[*].word"]
+reason = "output FIFO words, written a cycle before the write pointer moves and read only once the synchronized write pointer shows them"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the chains are swapped in after the floorplan and stitched by location after placement"
