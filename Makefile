@@ -219,6 +219,33 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
+# Release 2.0 from its sources to GDS, one whole sign-off run at a time
+# of both levels, and the project's own checks and the stricter antenna
+# deck on its layout. The partition's sign-off runs while the chip is
+# laid out, and the own checks, then the antenna deck, while the chip is
+# signed off (one make at a time on the content stamps); their output
+# follows when they end. Every step runs even after one fails,
+# so that one run shows every miss, and the target fails at the end.
+# SIGNOFF_FLAGS=--record renews the 2.0 rows of runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff signoff-1v2
+signoff:
+	@mkdir -p $(SIGNOFF_CI); status=0; \
+	$(MAKE) gated-beam || status=1; \
+	$(SIGNOFF) run signoff/ttm_beam_gated.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_beam-gated \
+		> $(SIGNOFF_CI)/ttm_beam-gated.log 2>&1 & beam=$$!; \
+	$(MAKE) gated-top || status=1; \
+	wait $$beam || status=1; cat $(SIGNOFF_CI)/ttm_beam-gated.log; \
+	{ $(GATED_MAKE) -k checks > $(SIGNOFF_CI)/gated_checks.log 2>&1; first=$$?; \
+	  $(GATED_MAKE) antenna-strict THREADS=4 > $(SIGNOFF_CI)/gated_antenna_strict.log 2>&1 && exit $$first; } & checks=$$!; \
+	$(SIGNOFF) run signoff/ttm_top_gated.toml $(SIGNOFF_FLAGS) -j $(THREADS) --out $(SIGNOFF_CI)/ttm_top-gated || status=1; \
+	wait $$checks || status=1; cat $(SIGNOFF_CI)/gated_checks.log $(SIGNOFF_CI)/gated_antenna_strict.log; \
+	if [ $$status -ne 0 ]; then echo "make signoff: a step failed, see above"; fi; \
+	exit $$status
+
+# ----------------------------------------------------------------
+# Sign-off of release 1.2
+# ----------------------------------------------------------------
 # Release 1.0 from its sources to the routed databases, the 1.1 ECO of
 # each level to GDS, the 1.2 ECO on that to GDS, one whole sign-off run
 # at a time of the 1.2 levels, and the project's own checks on the 1.2
@@ -230,9 +257,7 @@ ci-early: $(BEAM)/place.def $(TOP)/synth.v
 # one fails, so that one run shows every miss, and the target fails at
 # the end. SIGNOFF_FLAGS=--record renews the 1.2 rows of
 # runs/signoff.csv.
-SIGNOFF_FLAGS ?=
-.PHONY: signoff
-signoff:
+signoff-1v2:
 	@mkdir -p $(SIGNOFF_CI); status=0; \
 	$(MAKE) gds-beam abstract-beam $(BEAM_ECO)/ttm_beam.gds || status=1; \
 	$(MAKE) eco2-beam || status=1; \
