@@ -27,8 +27,32 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_
 add_pdn_stripe -grid core -layer TopMetal1 -width 4 -spacing 21 -pitch 50 -offset 10 \
   -extend_to_core_ring
 
-# TopMetal2 spans the core and crosses every partition
-add_pdn_stripe -grid core -layer TopMetal2 -width 10 -spacing 20 -pitch 60 -offset 20 \
+# TopMetal2 spans the core and crosses every partition. The stripes keep
+# their place against the gap between the partition rows, where the grid
+# generator adds a strap of its own. The offset puts the gap's centre
+# where it lies on the 1.0 die (offset 20 um, centre 1311.66 um above the
+# core), so that the strap keeps the wide-line spacing whatever the
+# partitions' height.
+set block [ord::get_db_block]
+set core_y0 [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+set south_top ""
+set north_bottom ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ttm_beam"} continue
+  set box [$inst getBBox]
+  set y0 [ord::dbu_to_microns [$box yMin]]
+  set y1 [ord::dbu_to_microns [$box yMax]]
+  if {$south_top eq "" || $y1 < $south_top} {
+    set south_top $y1
+  }
+  if {$north_bottom eq "" || $y0 > $north_bottom} {
+    set north_bottom $y0
+  }
+}
+set gap_centre [expr {($south_top + $north_bottom) / 2.0 - $core_y0}]
+set tm2_offset [expr {round(1000 * fmod($gap_centre - 1291.66 + 6000.0, 60.0)) / 1000.0}]
+puts [format "pdn: partition rows %.2f to %.2f um, TopMetal2 offset %.3f um" $south_top $north_bottom $tm2_offset]
+add_pdn_stripe -grid core -layer TopMetal2 -width 10 -spacing 20 -pitch 60 -offset $tm2_offset \
   -extend_to_core_ring
 
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
