@@ -54,6 +54,28 @@ EQUIV := eqcheck
 equivalence = cd "$$(realpath $(1))" && $(EQUIV) --config job.yaml > run.log 2>&1
 equivalence_job = python3 tools/eqcheck_job.py
 
+# Proofs of one release against another. Each side is written as the
+# synthesis front end reads it, in generic gates before optimisation,
+# with every register under its own name and polarity.
+# $(call proof_netlist,TOP,FILE_LIST,OUT,LIBS,BOXED_MODULES,THREADS)
+proof_netlist = $(SYNTH) --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	--boxes-by-parameters --registers keep --same-polarity --threads $(6) \
+	--dump blast=$(3).gates.v --stop-after blast -f $(2) && mv $(3).gates.v $(3)
+# $(call proof_boxes,TOP,FILE_LIST,OUT,LIBS,BOXED_MODULES,THREADS) writes the
+# ports of the boxes
+proof_boxes = $(SYNTH) ref --top $(1) $(foreach lib,$(4),--lib $(lib)) $(foreach box,$(5),--blackbox $(box)) \
+	--boxes-by-parameters --threads $(6) -o $(3).ref.v -f $(2) && mv $(3).ref.v.boxes $(3)
+proof_job = python3 tools/proof_job.py
+# $(call proof,FOLDER,NAME,SECONDS) runs the folder's job.yaml in its real
+# folder and stops it past SECONDS. It writes the exit status to status and
+# one line to summary.txt. Only exit 0 passes: 2 is no answer.
+proof = cd "$$(realpath $(1))" && start=$$(date +%s) && \
+	{ timeout $(3) $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; \
+	verdict=$$(sed -n 's/.*Verdict: //p' run.log | tail -1 | cut -c1-100); \
+	if [ $$status -eq 0 ]; then result=PASS; else result=FAIL; fi; \
+	echo "$(2): $$result, exit $$status after $$(( $$(date +%s) - start )) s, $${verdict:-no verdict}" > summary.txt; \
+	echo $$status > status; }
+
 # ----------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------
