@@ -155,6 +155,7 @@ def main():
     parser.add_argument("--reset", action="append", default=[])
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--present-only", action="store_true")
+    parser.add_argument("--race", choices=["free", "hold"], default="free")
     parser.add_argument("--budget", default="1800")
     parser.add_argument("--threads", default="4")
     args = parser.parse_args()
@@ -233,6 +234,9 @@ mode: reset
 reset: {mapping(resets)}
 reset_cycles: {args.reset_cycles}
 """
+        # The resets are released by synchronizers, never at a clock edge
+        if args.race == "hold":
+            job += "race: hold\n"
 
     # Several clocks: glitches and crossings are left unchecked
     if len(clocks) > 1:
