@@ -205,7 +205,7 @@ ci-function:
 ci-layout:
 	$(GATED_MAKE) ci-flow
 	$(GATED_MAKE) equiv-beam
-	$(MAKE) gated-proofs
+	$(MAKE) gated-proofs gated-proofs-bad
 	$(GATED_MAKE) ci-early CI_BEAM_CONFIG=signoff/ttm_beam_gated.toml CI_TOP_CONFIG=signoff/ttm_top_gated.toml
 
 # Constraints of every level before routing: the placed beam, and the

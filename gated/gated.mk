@@ -76,3 +76,14 @@ gated-floorplan-check: gated-source
 .PHONY: gated-design-files
 gated-design-files: $(GATED_SRC)/ready
 	python3 scripts/design_files.py --gated --check
+
+# ----------------------------------------------------------------
+# Proofs against release 1.2
+# ----------------------------------------------------------------
+# The top's modules with gates, paired with release 1.2 one by one; the
+# module with a new enable, and both levels, proven at their ports (the
+# top root's bound registers, removed, show at no pin of the chip)
+GATED_PAIRED_MODULES ?= ttm_link_fifo ttm_link_rx ttm_shot_unit ttm_top_regs ttm_reg_bus ttm_spi_slave \
+	ttm_bist_seq ttm_port_buffer
+GATED_PORT_PROOFS ?= ttm_beam_decode ttm_beam ttm_top
+-include gated/proofs.mk
