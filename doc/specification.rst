@@ -1166,3 +1166,85 @@ is never used while held and that reach no port, and each needs a proof
 at its module's ports (section 13.4). The partition is then expected at
 about 9 mW (14.4 mW goal) and the chip without its pads at about 51 mW
 against 103.13 mW (82.50 mW goal).
+
+13.4 Gates in release 2.0
+-------------------------
+
+The 2.0 RTL is that of 1.2 with the patch gated/rtl.patch. It places 55
+gates in each partition and 93 more in the top, beside the output FIFO's
+32 of 1.0. Every gated register keeps its name, and its gate's enable is
+its load condition of 1.2.
+
+=========================  =====  ===========================================================
+Unit                       Gates  Registers behind gates
+=========================  =====  ===========================================================
+partition registers        7      watermark, marker delay, channel delays, gate enables,
+                                  range starts and stops, event counters
+channel FIFOs              20     write, read and level pointers, epoch counts (5 a channel)
+tag, extend, bound         5      marker shot and time, coarse and epoch, bound key
+decode                     1      epoch_last (new enable)
+merge tree                 22     prefetch entries and released key, node slots
+top merge                  22     port buffer entries, node slots
+link receivers             44     FIFO entries and pointers, assembled word (11 a link)
+shot unit                  3      joined flags, window count, shot number
+top registers and bus      17     CTRL, LINK_EN, BEAM_MASK, SHOT_WINDOW, 11 event counters,
+                                  request and beam bus registers
+SPI and BIST               7      bit count, header, data, read shift, BIST counters
+=========================  =====  ===========================================================
+
+A gate on registers with an asynchronous reset is also open while that
+reset is low. A reset held low from power-up has no falling edge, so
+without it a simulator never loads the reset value into a register whose
+clock is stopped. Every reset is released by a synchronizer after a
+core_clk edge, so the gate has closed before the first edge that the
+register sees out of reset.
+
+The one new enable sits on epoch_last of the decode stage, which loads
+only on epoch_tick. It differs from shot[31:6] only in a tick cycle, so
+a load in any other cycle writes the value that it already holds. The
+other pipeline stages of step b drive their module's outputs while
+valid is low, and a trial on the tag stage failed the proof at its
+ports, so they stay as in 1.2. The top root's bound registers
+(bound_key, 32 bits) were still in the 1.2 netlist: the root put the
+bound on its record output while out_write was low, where the output
+FIFO never stores it. The merge node's parameter BOUND is 0 at the top
+root, which then has no bound registers.
+
+Release 2.0 is proven against the 1.2 RTL by make gated-proofs, in CI.
+The partition and each gated module of the top are compared register by
+register, a gate standing for the enable of its registers, with scan_en
+at 0 and the resets held inactive. ttm_beam, ttm_top and the decode
+stage are compared at their ports after a reset, with registers free,
+which judges the new enable, the removed registers and the reset of
+every gated register. An undecided proof fails. make gated-proofs-bad
+inverts the watermark gate's enable and must see the partition proof
+fail at that register.
+
+13.5 Outline of release 2.0
+---------------------------
+
+The partition's core is derived as in section 7.1, from the 2.0
+netlist, so that the placed partition sits at 56%. Gating replaces the
+hold multiplexers, and the netlist shrinks by 14,033 um2 from that of
+the 1.2 sources.
+
+====================================================  ======================
+Item                                                  Area (um2)
+====================================================  ======================
+2.0 netlist, 55 gates and 2,920 flip-flops            237,962
+scan swap                                             42,384
+clock tree and repair, 8%                             22,428
+placed cells                                          302,774
+macros                                                647,910
+core at 56%, (302,774 + 647,910) / 0.56               1,697,650
+====================================================  ======================
+
+The width stays at two FIFO SRAMs with their halos, 1,451.04 um, and the
+height follows from the area in whole row pairs, 1,171.80 um (1,194.48
+um in 1.0 to 1.2). The partition's outline is 1,452.96 x 1,179.36 um,
+1,713,537 um2 against 1,735,532 um2. The die follows with the strips
+and channels of section 7.2 unchanged (centre channel 100 um, row gap
+40 um): 3,966 x 3,559 um, 14,114,994 um2 against 14,233,974 um2. The
+east and west edges, 2,919 um long between the corners, still hold their
+36 pad sites of 80 um each (31 and 28 of them pads), so the die can lose
+at most another 39 um of height before a site is lost.

@@ -39,7 +39,7 @@ max    = 122.93
 # section 13.5)
 [[goal]]
 figure = "die_area_um2"
-max    = 14234000
+max    = 14114994
 
 # ------------------------------------------------------------------
 # Modes
