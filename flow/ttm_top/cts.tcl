@@ -284,6 +284,30 @@ foreach register $window_cells {
   }
 }
 
+# On an output branch the cell may also join any net of the branch above
+# the leaves that carries the clock unchanged (an even number of
+# inverters below the branch buffer), which gives it steps of one tree
+# cell's delay between those of the delay cells.
+if {$output_branch} {
+  set queue [list [list [$block findNet rec_clk_output] 0]]
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net inverted
+    set queue [lrange $queue 1 end]
+    if {!$inverted && $net ni $leaves} {
+      lappend leaves $net
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {![string match sg13g2_buf_* [$master getName]] && ![string match sg13g2_inv_* [$master getName]]} continue
+      set output [[$iterm getInst] findITerm [expr {[string match sg13g2_inv_* [$master getName]] ? "Y" : "X"}]]
+      if {[$output getNet] eq "NULL"} continue
+      set flip [expr {[string match sg13g2_inv_* [$master getName]] ? !$inverted : $inverted}]
+      lappend queue [list [$output getNet] $flip]
+    }
+  }
+}
+
 proc move_forward_input {leaf} {
   set cell [$::forward_input getInst]
   $cell setDoNotTouch 0
