@@ -1242,7 +1242,7 @@ core at 56%, (302,774 + 647,910) / 0.56               1,697,650
 The width stays at two FIFO SRAMs with their halos, 1,451.04 um, and the
 height follows from the area in whole row pairs, 1,171.80 um (1,194.48
 um in 1.0 to 1.2). The partition's outline is 1,452.96 x 1,179.36 um,
-1,713,537 um2 against 1,735,532 um2. The die follows with the strips
+1,713,563 um2 against 1,735,532 um2. The die follows with the strips
 and channels of section 7.2 unchanged (centre channel 100 um, row gap
 40 um): 3,966 x 3,559 um, 14,114,994 um2 against 14,233,974 um2. The
 east and west edges, 2,919 um long between the corners, still hold their

@@ -27,7 +27,7 @@ max    = 14.4
 # section 13.5)
 [[goal]]
 figure = "die_area_um2"
-max    = 1713537
+max    = 1713563
 
 # ------------------------------------------------------------------
 # Modes
