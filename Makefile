@@ -173,9 +173,9 @@ equiv-beam: $(BEAM)/place.odb
 # Continuous integration
 # ----------------------------------------------------------------
 # The README's test command. The sources and design files are made
-# first; then the function checks and the layout checks of release 2.0
-# run side by side, each at THREADS. Each sign-off run has its own
-# folder.
+# first; then the function checks of each 2.0 level and the layout
+# checks of release 2.0 run side by side, each at THREADS. Each sign-off
+# run has its own folder.
 SIGNOFF_CI := build/signoff
 CI_CHECKS  := lock,design,bench,coverage,mutants
 # Releases 1.0 to 1.2 keep their configurations readable and locked
@@ -183,15 +183,18 @@ CI_RELEASE_CHECKS := lock,design
 CI_BEAM_CONFIG ?= signoff/ttm_beam.toml
 CI_TOP_CONFIG  ?= signoff/ttm_top.toml
 
-.PHONY: ci ci-sources ci-function ci-layout ci-early
+.PHONY: ci ci-sources ci-function-beam ci-function-top ci-layout ci-early
 
 ci: ci-sources
-	$(MAKE) -j2 ci-function ci-layout
+	$(MAKE) -j3 ci-function-beam ci-function-top ci-layout
 
 ci-sources: eco-design-files eco2-design-files gated-design-files
 
-ci-function:
+# The mutant checks take most of the time, so each level runs apart
+ci-function-beam:
 	$(SIGNOFF) run signoff/ttm_beam_gated.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_beam_gated_function
+
+ci-function-top:
 	$(SIGNOFF) run signoff/ttm_top_gated.toml --only $(CI_CHECKS) -j $(THREADS) --out $(SIGNOFF_CI)/ci_top_gated_function
 	for config in ttm_beam ttm_top ttm_beam_eco ttm_top_eco ttm_beam_eco2 ttm_top_eco2; do \
 		$(SIGNOFF) run signoff/$$config.toml --only $(CI_RELEASE_CHECKS) -j $(THREADS) \

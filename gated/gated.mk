@@ -87,3 +87,27 @@ GATED_PAIRED_MODULES ?= ttm_link_fifo ttm_link_rx ttm_shot_unit ttm_top_regs ttm
 	ttm_bist_seq ttm_port_buffer
 GATED_PORT_PROOFS ?= ttm_beam_decode ttm_beam ttm_top
 -include gated/proofs.mk
+
+# ----------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------
+# The views of both 2.0 levels from their routed databases, as for 1.0
+.PHONY: gated-handoff
+gated-handoff: gated-top
+	$(GATED_MAKE) handoff
+	$(GATED_MAKE) handoff-corner-check
+
+# ----------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------
+.PHONY: gated-pictures
+gated-pictures: doc/images/ttm_beam_2v0.png doc/images/ttm_top_2v0.png
+
+doc/images/ttm_beam_2v0.png: $(GATED_BEAM)/final.def scripts/layout_picture.tcl
+	mkdir -p $(@D)
+	PICTURE_DEF=$< PICTURE_PNG=$@ $(call picture,scripts/layout_picture.tcl) > $(GATED_BEAM)/picture.log 2>&1
+
+doc/images/ttm_top_2v0.png: $(GATED_TOP)/final.def $(TOP_FLOW)/picture.tcl
+	mkdir -p $(@D)
+	BEAM_LEF=$(GATED_BEAM)/ttm_beam.lef PICTURE_DEF=$< PICTURE_PNG=$@ \
+		$(call picture,$(TOP_FLOW)/picture.tcl) > $(GATED_TOP)/picture.log 2>&1
