@@ -111,3 +111,13 @@ doc/images/ttm_top_2v0.png: $(GATED_TOP)/final.def $(TOP_FLOW)/picture.tcl
 	mkdir -p $(@D)
 	BEAM_LEF=$(GATED_BEAM)/ttm_beam.lef PICTURE_DEF=$< PICTURE_PNG=$@ \
 		$(call picture,$(TOP_FLOW)/picture.tcl) > $(GATED_TOP)/picture.log 2>&1
+
+# ----------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------
+# The project's checks on the 2.0 layout as it stands; GATED_CHECKS
+# names some of them
+GATED_CHECKS ?= checks
+.PHONY: gated-checks
+gated-checks:
+	$(GATED_MAKE) -k $(GATED_CHECKS)

@@ -22,6 +22,9 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+if {$reset_arrival ne ""} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max $reset_arrival [get_ports rst_n]
+}
 
 # ----------------------------------------------------------------
 # Timing repair

@@ -8,6 +8,9 @@ read_db $build/cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]
+if {$reset_arrival ne ""} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max $reset_arrival [get_ports rst_n]
+}
 # Free for hold repair of the shift paths, as in the clock tree stage
 unset_case_analysis [get_ports scan_en]
 read_wire_values

@@ -131,6 +131,10 @@ set clock_max_slew 0.20
 set setup_margin   0.05
 # Hold into the SRAMs needs more margin than the flip-flops
 set hold_margin    0.15
+# Arrival of rst_n at the pin that the repair stages time against, in ns
+# after the mean clock arrival, where it differs from the port budget
+# of the constraints; empty keeps the budget
+set reset_arrival  ""
 
 # ----------------------------------------------------------------
 # Fill
