@@ -99,10 +99,18 @@ $(BEAM)/final.def: $(BEAM)/finish.md5
 	rm -f $@
 	$(call layout,$(BEAM_FLOW)/finish.tcl) > $(BEAM)/finish.log 2>&1
 
+# Corner parasitics: the final extraction with the capacitance of each
+# corner, for views that read them (BEAM_ABSTRACT_INPUTS names them)
+BEAM_ABSTRACT_INPUTS ?=
+$(BEAM)/route_slow.spef: $(BEAM)/final.def
+	$(call corner_spef,$(BEAM)/route.spef,$(RC_CAP_SLOW))
+$(BEAM)/route_fast.spef: $(BEAM)/final.def
+	$(call corner_spef,$(BEAM)/route.spef,$(RC_CAP_FAST))
+
 # Views for the top: LEF and one Liberty file per corner, each corner
 # in a session of its own
 BEAM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-$(BEAM)/abstract.md5: $(BEAM)/route.odb $(BEAM_FLOW)/abstract.tcl $(BEAM_SETTINGS) $(BEAM_SDC) FORCE
+$(BEAM)/abstract.md5: $(BEAM)/route.odb $(BEAM_FLOW)/abstract.tcl $(BEAM_SETTINGS) $(BEAM_SDC) $(BEAM_ABSTRACT_INPUTS) FORCE
 	$(stamp)
 $(BEAM)/ttm_beam.lef: $(BEAM)/abstract.md5
 	rm -f $@ $(foreach corner,$(BEAM_CORNERS),$(BEAM)/ttm_beam_$(corner).lib)

@@ -36,7 +36,9 @@ $(GATED_SRC)/rtl.md5: $(GATED_SRC)/ready FORCE
 # ----------------------------------------------------------------
 # Release 2.0 runs the stages of release 1.0 in a make of its own, on
 # the 2.0 sources and in its own folders. Its differences in the flow
-# come from the settings files that the stages source last.
+# come from the settings files that the stages source last. As in the
+# 1.1 and 1.2 ECOs, the partition's timing views and the own checks read
+# its final extraction scaled for each corner.
 GATED_BEAM := $(GATED)/ttm_beam
 GATED_TOP  := $(GATED)/ttm_top
 GATED_BEAM_RTL = $(addprefix $(GATED_SRC)/,$(BEAM_RTL) rtl/top/ttm_clock_gate.sv)
@@ -46,6 +48,8 @@ GATED_TOP_VARIANT  := flow/ttm_top/gated.tcl
 
 GATED_MAKE = BEAM_VARIANT=$(GATED_BEAM_VARIANT) TOP_VARIANT=$(GATED_TOP_VARIANT) $(MAKE) \
 	BEAM=$(GATED_BEAM) TOP=$(GATED_TOP) CHECKS=$(GATED)/checks HANDOFF=$(GATED)/handoff \
+	CHECK_BEAM_SPEF=$(GATED_BEAM)/route_CORNER.spef \
+	BEAM_ABSTRACT_INPUTS="$(GATED_BEAM)/route_slow.spef $(GATED_BEAM)/route_fast.spef" \
 	BEAM_RTL="$(GATED_BEAM_RTL)" TOP_RTL="$(GATED_TOP_RTL)" \
 	BEAM_SETTINGS="$(BEAM_SETTINGS) $(GATED_BEAM_VARIANT)" \
 	TOP_SETTINGS="$(TOP_SETTINGS) $(GATED_TOP_VARIANT)"
@@ -94,7 +98,7 @@ GATED_PORT_PROOFS ?= ttm_beam_decode ttm_beam ttm_top
 # The views of both 2.0 levels from their routed databases, as for 1.0
 .PHONY: gated-handoff
 gated-handoff: gated-top
-	$(GATED_MAKE) handoff
+	$(GATED_MAKE) handoff HANDOFF_BEAM_SPEF=$(GATED_BEAM)/route_CORNER.spef HANDOFF_BEAM_EXTRACT=
 	$(GATED_MAKE) handoff-corner-check
 
 # ----------------------------------------------------------------

@@ -26,7 +26,11 @@ set ::clock_tree_built 1
 read_sdc $abstract_sdc
 set_propagated_clock [all_clocks]
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+if {$corner_parasitics} {
+  read_spef $build/[expr {$corner eq "typ" ? "route.spef" : "route_$corner.spef"}]
+} else {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+}
 write_timing_model -library_name ${design}_$corner_cells($corner) $build/${design}_$corner_cells($corner).lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/$design.lef

@@ -11,3 +11,10 @@
 # partition's reset as arriving 4.04 + 0.47 ns after the clock, with
 # 0.2 ns of margin, where the port budget of the constraints is 3.0 ns.
 set reset_arrival 4.7
+
+# ----------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------
+# Each corner's timing view reads the extraction scaled for its corner,
+# as sign-off times it
+set corner_parasitics 1

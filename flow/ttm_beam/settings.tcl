@@ -137,6 +137,14 @@ set hold_margin    0.15
 set reset_arrival  ""
 
 # ----------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------
+# Each corner's timing view reads the final extraction with that
+# corner's capacitance scaling (route_slow.spef, route_fast.spef) where
+# 1, and extracts the nominal wires again where 0
+set corner_parasitics 0
+
+# ----------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------
 # Decaps in place of the wide fillers raise the Activ density, which

@@ -8,3 +8,8 @@
 # The output registers and out_fclk's delay cells hang from one rec_clk
 # branch
 set output_branch 1
+
+# Sign-off bounds clock pin slew at 150 ps at the typical corner. On the
+# first 2.0 layouts a leaf planned within 0.20 ns at the slow corner
+# reached 174 ps typical after routing, so the tree aims at 0.16 ns.
+set clock_max_slew 0.16
