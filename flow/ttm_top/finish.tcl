@@ -7,7 +7,7 @@ source flow/ttm_top/settings.tcl
 # One corner a session, as sign-off times it
 set corner $::env(CORNER)
 read_timing $corner
-read_db $build/route.odb
+read_db $build/$routed_stage.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
 set_propagated_clock [all_clocks]

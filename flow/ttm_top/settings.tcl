@@ -148,6 +148,14 @@ set output_register sg13g2_sdfrbpq_2
 set pad_driver      sg13g2_buf_8
 set pad_drivers     {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set forward_delays  {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Hold repair at the fast corner on the routed chip (hold.tcl): the
+# database that the final stage reads (route, or hold after it), the
+# margin, the capacitance scaling of sign-off's minimum RC and the delay
+# cell
+set routed_stage    route
+set hold_eco_margin 0.03
+set hold_rc_scale   0.88
+set hold_eco_cell   sg13g2_dlygate4sd1_1
 # Output pins switch within this much of the out_fclk edge at the pins
 set output_window   1.0
 # The output registers and out_fclk's delay cells on a rec_clk branch of

@@ -95,9 +95,18 @@ $(TOP)/route.odb: $(TOP)/route.md5
 	rm -f $@
 	BEAM_VIEWS=$(TOP_BEAM_VIEWS) $(call layout,$(TOP_FLOW)/route.tcl) > $(TOP)/route.log 2>&1
 
+# Hold repair at the fast corner on the routed chip, for a release whose
+# settings read its database in the final stage (TOP_ROUTED_STAGE=hold)
+TOP_ROUTED_STAGE ?= route
+$(TOP)/hold.md5: $(TOP)/route.odb $(TOP_FLOW)/hold.tcl scripts/eco_common.tcl $(TOP_STAGE_TCL) $(TOP_BEAM_LIB_FAST) FORCE
+	$(stamp)
+$(TOP)/hold.odb: $(TOP)/hold.md5
+	rm -f $@
+	BEAM_VIEWS=$(TOP_BEAM_VIEWS) $(call layout,$(TOP_FLOW)/hold.tcl) > $(TOP)/hold.log 2>&1
+
 # Extraction and final reports, one session for each corner; the slow
 # one writes the final DEF and netlist
-$(TOP)/finish.md5: $(TOP)/route.odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE_TCL) FORCE
+$(TOP)/finish.md5: $(TOP)/$(TOP_ROUTED_STAGE).odb $(TOP_FLOW)/finish.tcl $(TOP_STAGE_TCL) FORCE
 	$(stamp)
 $(TOP)/final.def: $(TOP)/finish.md5
 	rm -f $@
