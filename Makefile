@@ -106,6 +106,8 @@ $(BEAM)/route_slow.spef: $(BEAM)/final.def
 	$(call corner_spef,$(BEAM)/route.spef,$(RC_CAP_SLOW))
 $(BEAM)/route_fast.spef: $(BEAM)/final.def
 	$(call corner_spef,$(BEAM)/route.spef,$(RC_CAP_FAST))
+$(BEAM)/route_typ.spef: $(BEAM)/final.def
+	cp $(BEAM)/route.spef $@
 
 # Views for the top: LEF and one Liberty file per corner, each corner
 # in a session of its own

@@ -27,7 +27,7 @@ read_sdc $abstract_sdc
 set_propagated_clock [all_clocks]
 
 if {$corner_parasitics} {
-  read_spef $build/[expr {$corner eq "typ" ? "route.spef" : "route_$corner.spef"}]
+  read_spef $build/route_$corner.spef
 } else {
   extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 }

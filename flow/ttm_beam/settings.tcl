@@ -140,8 +140,8 @@ set reset_arrival  ""
 # Views
 # ----------------------------------------------------------------
 # Each corner's timing view reads the final extraction with that
-# corner's capacitance scaling (route_slow.spef, route_fast.spef) where
-# 1, and extracts the nominal wires again where 0
+# corner's capacitance scaling (route_slow.spef, route_typ.spef,
+# route_fast.spef) where 1, and extracts the nominal wires again where 0
 set corner_parasitics 0
 
 # ----------------------------------------------------------------
