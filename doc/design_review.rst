@@ -9,10 +9,11 @@ Pokhara-TTM design review
 The plan was reviewed before design work by readers who had only the
 requirements and the plan, and each fault that they could show with a
 failing case was fixed in the plan. Rows R1 to R11 are the findings of
-that review, rows S1 to S5 the cases of a second review, and rows C1
-to C6 the findings of a review of the built design. The table
-gives, for each, the failing case, its severity, the fix, the bench runs,
-models or layout runs that cover it, and its status.
+that review, rows S1 to S5 the cases of a second review, rows C1 to C6
+the findings of a review of the built design, and rows P1 to P4 those
+of the review of the release 2.0 plan. The table gives, for each, the
+failing case, its severity, the fix, the bench runs, models or layout
+runs that cover it, and its status.
 
 =====  ============================================  ========  ============================================  ============================  ======
 No.    Failing case                                  Severity  Fix                                           Covering test or run          Status
@@ -180,7 +181,37 @@ T2     The tree's rate of one record per cycle is    medium    Assertions on the
        port buffer's room_popped stuck at 0 halves             burst with room in the output FIFO and a      the mutant), sign-off
        that port's rate and survives the mutant                backlog at every port, and fail below one     mutants of ttm_top-eco2
        check.                                                  record per cycle.
+P1     The chip's power goal ignores the output      high      The chip's goal is on power_mw less           sign-off ttm_top-gated        open
+       pads, which 2.0 cannot change. With every               pad_power_mw, at most 80% of 1.2's figure     (goals), 1.2 breakdown in
+       partition at 14.4 mW, 98.3 mW for the chip              from the same check (82.50 mW of 103.13),     runs/power_1v2.rst
+       leaves the top 40.7 mW, a cut of 10.15 mW               with power_mw itself below 122.93 mW; the
+       that would be 75% of its own logic.                     partition keeps 14.4 mW.
+P2     The plan inferred clock gates on a cell that  medium    Gates are instances of the clock-gate         synthesis netlists (55 gates  closed
+       the kit marks dont_use, outside any                     wrapper in the RTL (gated/rtl.patch), SCE on  in the partition, 125 in the
+       wrapper, so synthesis that honours the kit              scan_en, and synthesis infers none.           top, all instantiated),
+       maps none and the saving is nil.                                                                      sign-off rtl and equiv of
+                                                                                                             both 2.0 levels
+P3     Function against 1.2 was judged by the bench  medium    Gates only on registers that hold under an    make gated-proofs (in CI),    closed
+       alone. An enable on valid at the beam root              enable in 1.2, proved register by register    make gated-proofs-bad, the
+       buffer freezes the bound on rec_data while              against the 1.2 RTL; the one new enable and   locked bench (dead_link run)
+       rec_valid is low, and a quiet beam then                 the removed bound registers proved at the     in sign-off of both 2.0
+       stalls the top root.                                    ports; no new enable on a port register or    levels
+                                                               on the bound.
+P4     Two rows of the saving table save nothing at  low       The serializer and output registers stay as   runs/gated/power_2v0.rst,     open
+       the workload: the serializer loads in every             in 1.2; the bound registers were removed      saving by step against the
+       rec_clk cycle, and the bound registers only             only after the 1.2 netlist was seen to hold   estimate of the
+       matter if the 1.2 netlist still holds them.             them (32 at the top root).                    specification, section 13.3
 =====  ============================================  ========  ============================================  ============================  ======
+
+Rows P1 to P4 are the findings of the review of the release 2.0 plan.
+P2 and P3 closed with the 2.0 RTL (gated/rtl.patch). Its synthesized
+partition holds 55 clock gates and its top 125, all instantiated in the
+RTL. Sign-off's rtl and equiv checks passed at ttm_beam-gated and in the
+full run of the third 2.0 chip layout, and so did the locked bench's
+twelve runs, dead_link among them. make gated-proofs passes in CI, and
+make gated-proofs-bad shows it failing on an inverted gate enable. P1
+and P4 stay open until the chip's full sign-off run on the current
+layout gives its goals and power by unit.
 
 Rows E4 to E7 and T2 closed with the clean make signoff of release 1.2
 (commit a0cf3d6), whose 1.2 levels passed sign-off with the bench's

@@ -41,6 +41,20 @@ ttm_beam-eco2,setup_slack_ns,0.445773
 ttm_beam-eco2,synth_cells,14922
 ttm_beam-eco2,timed_endpoints,14664
 ttm_beam-eco2,wire_length_um,1.07939e+06
+ttm_beam-gated,bench_input_mhits_per_s,99.38
+ttm_beam-gated,bench_output_mrecords_per_s,24.99
+ttm_beam-gated,cell_area_um2,310052
+ttm_beam-gated,core_area_um2,1.70033e+06
+ttm_beam-gated,die_area_um2,1.71356e+06
+ttm_beam-gated,excepted_endpoints,0
+ttm_beam-gated,exceptions,5
+ttm_beam-gated,hold_slack_ns,0.074762
+ttm_beam-gated,period_ns,8.474
+ttm_beam-gated,power_mw,7.90613
+ttm_beam-gated,setup_slack_ns,0.423878
+ttm_beam-gated,synth_cells,12949
+ttm_beam-gated,timed_endpoints,14765
+ttm_beam-gated,wire_length_um,1.01772e+06
 ttm_top,bench_input_mhits_per_s,99.38
 ttm_top,bench_output_mrecords_per_s,24.99
 ttm_top,cell_area_um2,832786
