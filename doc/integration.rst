@@ -529,6 +529,43 @@ SHA-256 sums of the two hand-off manifests show
 (``runs/handoff_manifest_1v1.txt`` and ``runs/handoff_manifest_1v2.txt``),
 and so is the pin margin table. Every other view differs.
 
+1.8 Release 2.0 views
+---------------------
+
+Release 2.0 is a new layout of both levels from the gated RTL.
+``make gated-handoff`` builds its views into ``build/gated/handoff`` from
+the 2.0 databases, each made as in release 1.1 (section 1.4): the
+partition's slow and fast SPEF are its final extraction with the
+capacitance scaled by 1.12 and 0.88, and its Liberty view of each corner
+reads the matching file. The chip's database for the views is the one
+after its hold stage (hold.odb). The 2.0 views are not released yet:
+no manifest of them has been reproduced by a second clean build.
+
+1.9 Changes in release 2.0
+--------------------------
+
+The changes that an integrator of release 1.2 sees in release 2.0 are
+listed below. The function at every pin and every register of the
+interface is that of release 1.2.
+
+=================  ===========================================================
+Change             Seen by the integrator
+=================  ===========================================================
+Die                3,966 x 3,559 um (3,966 x 3,589 um in 1.2). The pin order
+                   and the pad sites are unchanged; the pads of the west and
+                   east edges move with the shorter edge.
+Partition          LEF outline 1,452.96 x 1,179.36 um (1,452.96 x 1,194.48 um
+                   in 1.2), pins in the same order and on the same edges.
+Power              The partition draws 7.91 mW at the sign-off workload
+                   (18.02 mW in 1.2). The chip's figure comes with its
+                   sign-off.
+Views              New LEF and Liberty views of the partition; its Liberty
+                   files are written from the scaled corner parasitics.
+Clock gates        The partition holds 55 clock gates and the top 125. In
+                   shift (scan_en at 1) every gate is open, so scan behaves
+                   as in 1.2.
+=================  ===========================================================
+
 2 Pads and supplies
 ===================
 
