@@ -57,10 +57,9 @@ margin of 0.12 ns covers it on this layout only.
 
 The project's own checks ran on the fifth layout (make gated-checks):
 flat timing, clock tree, pin margins, utilization, IR split, scan shift
-and x after reset passed at both corners. The TopMetal2 spacing check
-passed on the third layout's GDS; the fifth layout's GDS and the
-stricter antenna deck had not run when this record was written. The
-table compares them with the clean make signoff of release 1.2
+and x after reset passed at both corners, and the TopMetal2 spacing
+check passed on its GDS. The stricter antenna deck had not run on a
+2.0 GDS when this record was written. The table compares them with the clean make signoff of release 1.2
 (commit a0cf3d6).
 
 ==================================  ================  ======================  ======================
