@@ -209,9 +209,11 @@ partition holds 55 clock gates and its top 125, all instantiated in the
 RTL. Sign-off's rtl and equiv checks passed at ttm_beam-gated and in the
 full run of the third 2.0 chip layout, and so did the locked bench's
 twelve runs, dead_link among them. make gated-proofs passes in CI, and
-make gated-proofs-bad shows it failing on an inverted gate enable. P1
-and P4 stay open until the chip's full sign-off run on the current
-layout gives its goals and power by unit.
+make gated-proofs-bad shows it failing on an inverted gate enable. The
+full sign-off run of the third 2.0 chip layout met P1's goals (67.14 mW,
+47.06 mW without the pads) and gave the saving by step that P4 asks for
+(runs/power_2v0.rst), but failed its clocks check. P1 and P4 stay open
+until a signed-off chip layout repeats them.
 
 Rows E4 to E7 and T2 closed with the clean make signoff of release 1.2
 (commit a0cf3d6), whose 1.2 levels passed sign-off with the bench's

@@ -59,7 +59,7 @@ beam-eco2, release run     a0cf3d6   release      +0.446      0         +0.077  
 top-eco2, release run      a0cf3d6   release      +0.030      0         +0.064     0         clean       record 18 of 18
 beam-gated, sign-off        b95b0ac   sign-off     +0.425      0         +0.074     0         clean       goals: die 26 um2 over
 beam-gated, --record        12fa00e   sign-off     +0.424      0         +0.075     0         clean       310,052, core 1,700,329, PASS
-top-gated, full run         12fa00e   sign-off     --          --        --         0         --          clocks: 10 pins 174 ps
+top-gated, full run         12fa00e   sign-off     +0.054      0         +0.015     0         clean       clocks: 10 pins 174 ps
 top-gated, slack, clocks    84e8802   sign-off     +0.055      0         -0.024     --        --          hold miss, scan path
 top-gated, slack, clocks    79d0757   sign-off     +0.042      0         +0.054     --        --          234 hold cells
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
@@ -193,8 +193,8 @@ change of the flow or of a goal: a packed array for the RTL reader, a
 die goal rounded up, a later reset arrival in the partition's repair, a
 lower slew aim for the chip's tree and a hold stage after routing. The
 partition's sign-off run on the third layout (12fa00e, --record) passed
-29 checks. The chip's full run on that layout failed its clocks check
-only among the checks that had ended when the record was written, and
-the fifth layout (79d0757) passed the chip's slack and clocks checks and
+29 checks. The chip's full run on that layout passed 29 checks, drc and
+goals among them, and failed its clocks check alone, and the fifth
+layout (79d0757) passed the chip's slack and clocks checks and
 every own check that does not read the GDS. None of these is a closing
 run.

@@ -87,22 +87,62 @@ Step b went to one stage only (specification, section 13.4).
 ======
 
 The chip's power check passed in the full sign-off run of the third 2.0
-layout (commit 12fa00e). The run had not ended when this record was
-written, so the figures below are sums over its instance table, taken
-the same way for the 1.2 run (ttm_top-eco2).
+layout (commit 12fa00e), which failed its clocks check alone (10 clock
+pins at 174 ps of slew, limit 150) and met every goal (6 of 6). Its
+figures against the 1.2 run ttm_top-eco2 follow, from the same script.
+The chip's macro power is that of the four partitions at their own
+runs' figure and its SRAMs.
 
-===========================  ==========  ==========
-Top's own cells (mW)         1.2         2.0, third
-===========================  ==========  ==========
-all cells                    50.83       35.51
-pad cells                    19.80       20.08
-logic, registers and trees   31.03       15.43
-===========================  ==========  ==========
+::
 
-The logic, registers and trees of the top fell by 15.6 mW, against the
-16 mW estimated for step a at the top. The removal of the top root's 32
-bound registers (step c, estimated at 0.2 mW at most) is part of that
-figure. With the partitions at 7.91 mW each, the chip comes to about
-67 mW in all and 47 mW without its pads, against 122.93 and 103.13 mW in
-1.2. The chip's figures by unit and against its goals come with the full
-sign-off run of the current layout.
+   Figure                              before           after    change
+   power_mw                           122.932          67.137    -45.4%
+   clock_power_mw                       9.004           6.131    -31.9%
+   sequential_power_mw                 21.313           8.671    -59.3%
+   combinational_power_mw               0.713           0.632    -11.4%
+   macro_power_mw                      72.098          31.625    -56.1%
+   pad_power_mw                        19.803          20.079     +1.4%
+   leakage_power_mw                     0.084           0.086     +3.1%
+   cell_area_um2                   833061.802      780665.558     -6.3%
+   core_area_um2                  9051072.710     8954140.205     -1.1%
+   die_area_um2                  14233974.000    14114994.000     -0.8%
+   workload_ns                     799237.880      799237.880     +0.0%
+
+   Registers, clock gates and their power by unit, before and after
+   Unit                                Registers      Gates               mW
+   u_top_merge                     2093 ->  2061    0 ->  22   9.767 ->  3.676
+   u_shot_unit                      330 ->   330    0 ->   3   1.697 ->  1.442
+   g_link[3]                        364 ->   364    0 ->  11   1.435 ->  0.354
+   g_link[1]                        364 ->   364    0 ->  11   1.421 ->  0.356
+   g_link[2]                        364 ->   364    0 ->  11   1.419 ->  0.356
+   g_link[0]                        364 ->   364    0 ->  11   1.409 ->  0.350
+   u_top_regs                       264 ->   264    0 ->  15   1.315 ->  0.306
+   u_reg_bus                        249 ->   249    0 ->   2   1.201 ->  0.888
+   u_spi                             95 ->    95    0 ->   4   0.441 ->  0.073
+   u_serializer                      82 ->    82    0 ->   0   0.365 ->  0.366
+   u_out_fifo                      2097 ->  2097   32 ->  32   0.338 ->  0.339
+   u_reset_ctrl                      57 ->    57    0 ->   0   0.284 ->  0.283
+   u_bist_seq                        54 ->    54    0 ->   3   0.270 ->  0.095
+   u_rec_reset                        2 ->     2    0 ->   0   0.009 ->  0.009
+
+   Other cells by kind, before and after
+   Cell                                    Count               mW
+   sg13g2_IOPadOut16mA               30 ->    30  19.737 -> 19.988
+   sg13g2_buf_2                    7206 ->  5664   3.709 ->  0.733
+   sg13g2_buf_16                    104 ->   192   1.771 ->  1.543
+   sg13g2_buf_8                    1398 ->  1766   0.944 ->  1.403
+   sg13g2_buf_1                    6282 ->  6144   0.795 ->  1.644
+   sg13g2_inv_4                     224 ->   391   0.769 ->  0.023
+   sg13g2_buf_4                    5215 ->  4336   0.757 ->  0.573
+   sg13g2_inv_16                     24 ->    14   0.448 ->  0.271
+
+Against the goals of the plan the chip draws 67.14 mW (below 122.93 mW)
+and 47.06 mW without its pads (power_mw less pad_power_mw, goal at most
+82.50 mW, 80% of 1.2's 103.13 mW). The top's own logic, registers and
+trees fell from 31.03 to 15.43 mW, against 16 mW estimated for step a
+at the top. The top merge fell the most (9.77 to 3.68 mW), then the
+link receivers (5.68 to 1.42 mW). The removal of the top root's 32
+bound registers (step c, estimated at 0.2 mW at most) is part of the
+top merge's figure. The pads drew 0.28 mW more than in 1.2, and the
+serializer and output FIFO, which 2.0 leaves as they were, drew the
+same.

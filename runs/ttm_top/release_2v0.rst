@@ -35,8 +35,8 @@ second  b95b0ac   own flat timing check                           rst_n pad to a
                                                                   partition's repair times rst_n at 4.7 ns
                                                                   (12fa00e), then +0.643 ns
 third   12fa00e   ttm_beam-gated, --record                        SIGNOFF PASS, 29 checks
-third   12fa00e   ttm_top-gated, full run                         clocks failed: 10 clock pins at 174 ps
-                                                                  typical behind one buf_1 leaf (limit
+third   12fa00e   ttm_top-gated, full run (29 checks passed,      clocks failed: 10 clock pins at 174 ps
+                  drc, goals and power among them)                typical behind one buf_1 leaf (limit
                                                                   150); tree aim 0.16 ns (84e8802)
 fourth  84e8802   ttm_top-gated, slack and clocks                 clocks 40 of 40; hold -0.024 ns at fast
                                                                   on a scan path behind a gate, where the
