@@ -4,7 +4,8 @@
 
 GATED         := build/gated
 GATED_SRC     := $(GATED)/src
-GATED_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch $(wildcard gated/rtl.patch)
+GATED_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch $(wildcard gated/rtl.patch) \
+	gated/port_bound.patch
 
 .PHONY: gated-source
 
@@ -12,8 +13,10 @@ GATED_PATCHES := eco/rtl.patch eco/tb.patch eco/rtl2.patch eco/tb2.patch $(wildc
 # Sources
 # ----------------------------------------------------------------
 # Release 1.0's rtl/ and tb/ with the patches of 1.1, 1.2 and 2.0, in
-# a copy. The release 1.2 sources, the reference of the proofs, are
-# those of the 1.2 ECO (build/eco2/src).
+# a copy. The clock gates (gated/rtl.patch) keep the function of 1.2,
+# and the partition port's drop without a credit (gated/port_bound.patch)
+# changes it. The reference of the proofs is therefore the 1.2 sources
+# of the 1.2 ECO (build/eco2/src) with that port change alone.
 GATED_INPUTS := $(sort $(wildcard rtl/*/*.sv tb/*)) $(GATED_PATCHES)
 $(GATED_SRC)/source.md5: $(GATED_INPUTS) FORCE
 	$(stamp)
@@ -25,6 +28,15 @@ $(GATED_SRC)/ready: $(GATED_SRC)/source.md5
 	done
 	touch $@
 gated-source: $(GATED_SRC)/ready
+
+GATED_REF := $(GATED)/reference
+$(GATED_REF)/source.md5: $(ECO2_SRC)/ready gated/port_bound.patch FORCE
+	$(stamp)
+$(GATED_REF)/ready: $(GATED_REF)/source.md5
+	rm -rf $(GATED_REF)/rtl $(GATED_REF)/tb $@
+	cp -r $(ECO2_SRC)/rtl $(ECO2_SRC)/tb $(GATED_REF)/
+	patch -s -p1 -d $(GATED_REF) --no-backup-if-mismatch < gated/port_bound.patch
+	touch $@
 
 # A bench or document change alone leaves the netlists as they are
 $(GATED_SRC)/rtl.md5: $(GATED_SRC)/ready FORCE
@@ -49,6 +61,7 @@ GATED_TOP_VARIANT  := flow/ttm_top/gated.tcl
 GATED_MAKE = BEAM_VARIANT=$(GATED_BEAM_VARIANT) TOP_VARIANT=$(GATED_TOP_VARIANT) $(MAKE) \
 	BEAM=$(GATED_BEAM) TOP=$(GATED_TOP) CHECKS=$(GATED)/checks HANDOFF=$(GATED)/handoff \
 	CHECK_BEAM_SPEF=$(GATED_BEAM)/route_CORNER.spef TOP_ROUTED_STAGE=hold HANDOFF_TOP_DB=hold.odb \
+	TOP_FINAL_SPEF=$(GATED_TOP)/corner_CORNER.spef \
 	BEAM_ABSTRACT_INPUTS="$(foreach corner,slow typ fast,$(GATED_BEAM)/route_$(corner).spef)" \
 	BEAM_RTL="$(GATED_BEAM_RTL)" TOP_RTL="$(GATED_TOP_RTL)" \
 	BEAM_SETTINGS="$(BEAM_SETTINGS) $(GATED_BEAM_VARIANT)" \
@@ -66,7 +79,19 @@ gated-beam: gated-source
 	$(GATED_MAKE) gds-beam abstract-beam
 
 gated-top: gated-beam
-	$(GATED_MAKE) gds-top
+	$(GATED_MAKE) gds-top $(GATED_TOP_CORNER_SPEFS)
+
+# The chip's corner parasitics: its final extraction, which each corner's
+# session of the final stage writes at nominal, with the capacitance of
+# each corner as sign-off times it. The own checks and the hand-off read
+# these.
+GATED_TOP_CORNER_SPEFS := $(foreach corner,slow typ fast,$(GATED_TOP)/corner_$(corner).spef)
+$(GATED_TOP)/corner_slow.spef: $(GATED_TOP)/final.def
+	$(call corner_spef,$(GATED_TOP)/route_slow.spef,$(RC_CAP_SLOW))
+$(GATED_TOP)/corner_fast.spef: $(GATED_TOP)/final.def
+	$(call corner_spef,$(GATED_TOP)/route_fast.spef,$(RC_CAP_FAST))
+$(GATED_TOP)/corner_typ.spef: $(GATED_TOP)/final.def
+	cp $(GATED_TOP)/route_slow.spef $@
 
 gated-equiv-beam: gated-source
 	$(GATED_MAKE) equiv-beam
@@ -98,7 +123,8 @@ GATED_PORT_PROOFS ?= ttm_beam_decode ttm_beam ttm_top
 # The views of both 2.0 levels from their routed databases, as for 1.0
 .PHONY: gated-handoff
 gated-handoff: gated-top
-	$(GATED_MAKE) handoff HANDOFF_BEAM_SPEF=$(GATED_BEAM)/route_CORNER.spef HANDOFF_BEAM_EXTRACT=
+	$(GATED_MAKE) handoff HANDOFF_BEAM_SPEF=$(GATED_BEAM)/route_CORNER.spef HANDOFF_BEAM_EXTRACT= \
+		HANDOFF_TOP_SPEF=$(GATED_TOP)/corner_CORNER.spef HANDOFF_TOP_LIB_SPEF=$(GATED_TOP)/corner_CORNER.spef
 	$(GATED_MAKE) handoff-corner-check
 
 # ----------------------------------------------------------------

@@ -28,10 +28,10 @@ GATED_PROOF_RESETS      := rst_n=0 core_rst_n=0 rec_rst_n=0 fe_rst_n=0 read_rst_
 # One proof
 # ----------------------------------------------------------------
 # $(call gated_proof,FOLDER,NAME,TOP,SOURCE,LIBS,BOXES,JOB_OPTIONS)
-# compares TOP of the 1.2 sources (golden) with TOP of SOURCE.
+# compares TOP of the reference sources (golden) with TOP of SOURCE.
 define gated_proof
 	rm -rf $(1) && mkdir -p $(1)/work
-	$(call gated_proof_files,$(ECO2_SRC),$(1)/work/golden.f)
+	$(call gated_proof_files,$(GATED_REF),$(1)/work/golden.f)
 	$(call gated_proof_files,$(4),$(1)/work/candidate.f)
 	for side in golden candidate; do \
 		{ $(call proof_netlist,$(3),$(1)/work/$$side.f,$(1)/work/$$side.v,$(5),$(6),$(GATED_PROOF_THREADS)) \
@@ -58,12 +58,12 @@ endef
 # top is paired by itself, with its reset inputs held.
 GATED_PROOF_INACTIVE := rst_n=1 core_rst_n=1 rec_rst_n=1 fe_rst_n=1 read_rst_n=1 write_rst_n=1
 
-$(GATED_PROOFS)/ttm_beam/status: $(GATED_SRC)/ready $(ECO2_SRC)/ready FORCE
+$(GATED_PROOFS)/ttm_beam/status: $(GATED_SRC)/ready $(GATED_REF)/ready FORCE
 	$(call gated_proof,$(GATED_PROOFS)/ttm_beam,partition ttm_beam,ttm_beam,$(GATED_SRC),$(CELL_LIB) $(BEAM_LIBS), \
 		$(filter-out ttm_beam ttm_top,$(GATED_PORT_PROOFS)),--registers paired --clock core_clk \
 		--constant scan_en=0 --constant rst_n=1)
 
-$(GATED_PROOFS)/paired_%/status: $(GATED_SRC)/ready $(ECO2_SRC)/ready FORCE
+$(GATED_PROOFS)/paired_%/status: $(GATED_SRC)/ready $(GATED_REF)/ready FORCE
 	$(call gated_proof,$(GATED_PROOFS)/paired_$*,paired $*,$*,$(GATED_SRC),$(GATED_PROOF_LIBS), \
 		$(filter-out $*,ttm_beam),--registers paired --present-only \
 		$(addprefix --clock ,$(GATED_PROOF_PORT_CLOCKS)) $(addprefix --constant ,scan_en=0 $(GATED_PROOF_INACTIVE)))
@@ -77,7 +77,7 @@ $(GATED_PROOFS)/paired_%/status: $(GATED_SRC)/ready $(ECO2_SRC)/ready FORCE
 # resets and scan_en count where the module has them. Every reset is
 # released by a synchronizer after a clock edge, never at one (race:
 # hold).
-$(GATED_PROOFS)/port_%/status: $(GATED_SRC)/ready $(ECO2_SRC)/ready FORCE
+$(GATED_PROOFS)/port_%/status: $(GATED_SRC)/ready $(GATED_REF)/ready FORCE
 	$(call gated_proof,$(GATED_PROOFS)/port_$*,module $*,$*,$(GATED_SRC),$(GATED_PROOF_LIBS), \
 		$(filter-out $*,ttm_beam),--registers free --present-only --race hold \
 		$(addprefix --clock ,$(GATED_PROOF_PORT_CLOCKS)) $(addprefix --reset ,$(GATED_PROOF_RESETS)) \
@@ -106,7 +106,7 @@ $(GATED_PROOF_BAD)/src/ready: $(GATED_SRC)/ready tests/cases/gated_bad_enable.pa
 	patch -s -p1 -d $(@D) --no-backup-if-mismatch < tests/cases/gated_bad_enable.patch
 	touch $@
 
-$(GATED_PROOF_BAD)/proof/status: $(GATED_PROOF_BAD)/src/ready $(ECO2_SRC)/ready FORCE
+$(GATED_PROOF_BAD)/proof/status: $(GATED_PROOF_BAD)/src/ready $(GATED_REF)/ready FORCE
 	$(call gated_proof,$(GATED_PROOF_BAD)/proof,seeded enable ttm_beam,ttm_beam,$(GATED_PROOF_BAD)/src,$(CELL_LIB) $(BEAM_LIBS), \
 		$(filter-out ttm_beam ttm_top,$(GATED_PORT_PROOFS)),--registers paired --clock core_clk \
 		--constant scan_en=0 --constant rst_n=1)
