@@ -141,7 +141,10 @@ foreach clock $chain_clocks chain {0 1 2 3 4 5 6 7 8 9 10} {
 # Link FIFOs and link status. Words and Gray write pointers cross to
 # core_clk, read pointers, soft resets and enables cross back. Each path is
 # held under 8.0 ns, less than either period, so a Gray pointer never shows
-# two bits in flight and a word is settled before its pointer arrives.
+# two bits in flight. A word and its pointer load on the same write edge,
+# and the reader takes the word only after the pointer has passed both
+# synchronizer stages and one more read edge, which is later than the
+# word's 8.0 ns.
 foreach link $links {
   foreach {from to} [list fe_clk$link core_clk core_clk fe_clk$link] {
     set_max_delay 8.0 -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]

@@ -156,12 +156,12 @@ reason = "level or toggle flags held for many cycles of the receiving clock: fra
 [[crossing]]
 scheme = "qualified"
 from   = ["g_link[*].u_link_rx.u_fifo.memory"]
-reason = "link FIFO words, written a cycle before the write pointer moves and read only once the synchronized write pointer shows them"
+reason = "link FIFO words: an entry and the Gray write pointer load on the same fe_clkn edge, the reader uses the entry only after the pointer has passed both synchronizer stages and the next core_clk edge, and the word path is held under 8.0 ns"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_out_fifo.g_entry[*].word"]
-reason = "output FIFO words, written a cycle before the write pointer moves and read only once the synchronized write pointer shows them"
+reason = "output FIFO words: an entry and the Gray write pointer load on the same core_clk edge, the reader uses the entry only after the pointer has passed both synchronizer stages and the next rec_clk edge, and the word path is held under 8.0 ns"
 
 # ------------------------------------------------------------------
 # Scan
