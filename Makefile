@@ -212,13 +212,15 @@ ci-function-top:
 	done
 
 # Release 2.0's partition through placement with its floorplan, scan and
-# equivalence checks, the proofs against release 1.2, and the early
-# check of both levels. The top's synthesis reads the partition's views,
-# so the partition is routed for them.
+# equivalence checks, the proofs against release 1.2, the partition
+# port's credit-stall bench, and the early check of both levels. The
+# top's synthesis reads the partition's views, so the partition is
+# routed for them.
 ci-layout:
 	$(GATED_MAKE) ci-flow
 	$(GATED_MAKE) equiv-beam
 	$(MAKE) gated-proofs gated-proofs-bad
+	$(MAKE) unit-beam-stall unit-beam-stall-bad
 	$(GATED_MAKE) ci-early CI_BEAM_CONFIG=signoff/ttm_beam_gated.toml CI_TOP_CONFIG=signoff/ttm_top_gated.toml
 
 # Constraints of every level before routing: the placed beam, and the

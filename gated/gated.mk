@@ -118,6 +118,13 @@ GATED_PORT_PROOFS ?= ttm_beam_decode ttm_beam ttm_top
 -include gated/proofs.mk
 
 # ----------------------------------------------------------------
+# Partition port across a credit stall
+# ----------------------------------------------------------------
+# The bench passes on the 2.0 sources and fails on them without the
+# port change
+-include tests/unit/beam/stall.mk
+
+# ----------------------------------------------------------------
 # Hand-off
 # ----------------------------------------------------------------
 # The views of both 2.0 levels from their routed databases, as for 1.0
