@@ -67,7 +67,7 @@ GATED_MAKE = BEAM_VARIANT=$(GATED_BEAM_VARIANT) TOP_VARIANT=$(GATED_TOP_VARIANT)
 	BEAM_SETTINGS="$(BEAM_SETTINGS) $(GATED_BEAM_VARIANT)" \
 	TOP_SETTINGS="$(TOP_SETTINGS) $(GATED_TOP_VARIANT)"
 
-.PHONY: gated-synth gated-place-beam gated-beam gated-top gated-equiv-beam gated-floorplan-check
+.PHONY: gated-synth gated-place-beam gated-beam gated-top gated-finish-top gated-equiv-beam gated-floorplan-check
 
 gated-synth: gated-source
 	$(GATED_MAKE) synth-beam
@@ -80,6 +80,10 @@ gated-beam: gated-source
 
 gated-top: gated-beam
 	$(GATED_MAKE) gds-top $(GATED_TOP_CORNER_SPEFS)
+
+# The routed chip and its extraction, without the GDS
+gated-finish-top: gated-beam
+	$(GATED_MAKE) finish-top $(GATED_TOP_CORNER_SPEFS)
 
 # The chip's corner parasitics: its final extraction, which each corner's
 # session of the final stage writes at nominal, with the capacitance of

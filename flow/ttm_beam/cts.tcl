@@ -25,6 +25,9 @@ set_propagated_clock [all_clocks]
 if {$reset_arrival ne ""} {
   set_input_delay {*}[at_mean_arrival core_clk] -max $reset_arrival [get_ports rst_n]
 }
+if {$scan_arrival ne ""} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max $scan_arrival [get_ports scan_in]
+}
 
 # ----------------------------------------------------------------
 # Timing repair

@@ -11,6 +11,9 @@ set_propagated_clock [all_clocks]
 if {$reset_arrival ne ""} {
   set_input_delay {*}[at_mean_arrival core_clk] -max $reset_arrival [get_ports rst_n]
 }
+if {$scan_arrival ne ""} {
+  set_input_delay {*}[at_mean_arrival core_clk] -max $scan_arrival [get_ports scan_in]
+}
 # Free for hold repair of the shift paths, as in the clock tree stage
 unset_case_analysis [get_ports scan_en]
 read_wire_values

@@ -107,6 +107,32 @@ if {$end < 0} {
 set last [lindex $chain $end]
 set chain [linsert [lreplace $chain $end $end] end $last]
 
+# ----------------------------------------------------------------
+# Chain start
+# ----------------------------------------------------------------
+# Where scan_start_nearest is set, the register nearest the scan_in pin
+# leaves its place and starts the chain, because the chip's scan_in
+# reaches the partition pin late in its cycle. The hop it leaves behind
+# is timed in shift mode alone.
+if {$scan_start_nearest} {
+  set pin [[$block findBTerm scan_in] getBBox]
+  set pin_x [expr {[$pin xCenter] / double($dbu)}]
+  set pin_y [expr {[$pin yCenter] / double($dbu)}]
+  set start -1
+  set nearest 0.0
+  for {set index 0} {$index < [llength $chain] - 1} {incr index} {
+    lassign [dict get $location [lindex $chain $index]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$start < 0 || $distance < $nearest} {
+      set start $index
+      set nearest $distance
+    }
+  }
+  set first [lindex $chain $start]
+  set chain [linsert [lreplace $chain $start $start] 0 $first]
+  puts [format "scan: chain starts at %s, %.1f um from scan_in" [$first getName] $nearest]
+}
+
 # Q of each flip-flop feeds the scan data of the next
 proc output_net {inst} {
   set q [$inst findITerm Q]

@@ -117,6 +117,9 @@ set scan_twins {
 set scan_chains 1
 # First stages of the synchronizers, which may not drive scan_out
 set synchronizer_first {\.stage1(\$|\[|$)}
+# 1 starts the chain at the register nearest the scan_in pin, 0 at the
+# east end of the lowest band
+set scan_start_nearest 0
 
 # ----------------------------------------------------------------
 # Placement
@@ -135,6 +138,8 @@ set hold_margin    0.15
 # after the mean clock arrival, where it differs from the port budget
 # of the constraints; empty keeps the budget
 set reset_arrival  ""
+# The same for scan_in
+set scan_arrival   ""
 
 # ----------------------------------------------------------------
 # Views
