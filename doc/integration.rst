@@ -546,7 +546,9 @@ no manifest of them has been reproduced by a second clean build.
 
 The changes that an integrator of release 1.2 sees in release 2.0 are
 listed below. The function at every pin and every register of the
-interface is that of release 1.2.
+interface is that of release 1.2, apart from the partition port, which
+drops a record held across two epoch changes without waiting for a
+credit (Pokhara-TTM specification, section 13.6).
 
 =================  ===========================================================
 Change             Seen by the integrator
@@ -765,10 +767,17 @@ takes from one side of that margin.
 ---------
 
 rst_n is held low while the supplies come up and for at least 20 ns
-(two cycles of the 10 ns clocks) once core_clk and rec_clk run. Each
-domain leaves reset two or three edges of its own clock after rst_n
-rises, and a domain whose clock starts later leaves reset two edges
-after its clock starts. After reset every beam is
+(two cycles of the 10 ns clocks) once core_clk and rec_clk run. The
+core_clk and rec_clk domains leave reset two or three edges of their own
+clock after rst_n rises. Each beam and the core side of each link leave
+reset on the fifth or sixth core_clk edge, and the fe_clkn side of a link
+on the second or third falling edge of fe_clkn after the third or fourth
+core_clk edge, within 64 ns of rst_n rising. A link takes beats from
+that edge, so the front end's first idle beat must be sampled 64 ns or
+more after rst_n rises. An idle beat on the fourth falling edge of
+fe_clkn can be missed, and the marker after it is then lost. A domain
+whose clock starts later counts these edges from the start of its
+clock. After reset every beam is
 disabled, every link is enabled in LINK_EN, and every beam is respected
 in BEAM_MASK.
 
@@ -872,11 +881,22 @@ refused, and top STATUS[13] reads 0 if no beam access was refused.
 
 BIST tests all twenty SRAMs through their BIST ports. It is started by
 writing 1 to BIST_CTRL[0] while every beam is out of reset and disabled,
-and otherwise it is refused with BIST_CTRL[3] set. BIST_CTRL[1] is 1
-while it runs and BIST_CTRL[2] rises when it is done. BIST_FAIL bit
-5b + s then flags SRAM s of beam b, where s = 0 to 3 are the channel
-FIFOs and s = 4 the calibration table. BIST_FAIL is cleared when a run
-starts.
+and otherwise it is refused with BIST_CTRL[3] set. The register bits are
+listed below.
+
+=====  ========================================================
+Bit    Function
+=====  ========================================================
+[0]    start (write 1, reads 0)
+[1]    busy
+[2]    done (cleared by a start)
+[3]    refused (set by a refused start, cleared by an accepted one)
+=====  ========================================================
+
+A start while BIST_CTRL[1] is 1 is ignored. When a run is done,
+BIST_FAIL bit 5b + s flags SRAM s of beam b, where s = 0 to 3 are the
+channel FIFOs and s = 4 the calibration table. BIST_FAIL is cleared when
+a run starts.
 
 A run writes each of the four patterns of the interface specification
 to all 512 addresses of the twenty SRAMs and reads them back, in about
@@ -885,6 +905,11 @@ to all 512 addresses of the twenty SRAMs and reads them back, in about
 While BIST runs, the beams drop their words, the records queued in them
 are discarded, and SPI accesses to beam registers are refused. After
 BIST the calibration tables hold test patterns and must be loaded again.
+
+A beam soft reset during a run is not allowed. The beam takes no BIST
+write while it is in reset, so its SRAMs miscompare after the release
+and its five BIST_FAIL bits are set, unless the reset lasts until the
+run ends.
 
 
 7 Counters

@@ -66,11 +66,20 @@ Bits       Content
 
 The assembler counts beats from an idle beat (fe_validn low). After any
 reset of the link, and after a word of reserved type, it discards beats
-until it has seen an idle beat, and it counts each such loss of framing.
-The front end must leave at least one idle beat before every marker word.
-A word of reserved type is passed to its beam as type 10, which the beam
-drops and counts. After a loss of framing the top also sends a
-resynchronisation word to the link's beam (section 2.1).
+until it has seen an idle beat. The front end must leave at least one
+idle beat before every marker word. A word of reserved type is passed to
+its beam as type 10, which the beam drops and counts.
+
+FRAMING_LOSS[n] counts a loss of framing for each word of reserved type,
+each word cut short by an idle beat (fe_validn falling before its fourth
+beat) and each word that finds no room in the link FIFO, where a pending
+resynchronisation word goes first. A reset is not counted. After each
+loss of framing the top also sends a resynchronisation word to the
+link's beam (section 2.1).
+
+A word is passed on at the next falling edge of fe_clkn after its fourth
+beat. A front end therefore gives at least one more falling edge of
+fe_clkn after its last word before it stops the clock.
 
 1.3 Output link
 ---------------
@@ -143,8 +152,11 @@ Reset               Seen at the pins and ports
 rst_n               Asserted asynchronously. spi_miso, out_valid and out_data are 0 and
                     every register takes its reset value, so every soft reset ends. The
                     record on the output link when rst_n falls is cut at an arbitrary
-                    point and must be treated as lost. Each clock domain leaves reset
-                    on the second or third rising edge of its clock after rst_n rises.
+                    point and must be treated as lost. The core_clk and rec_clk
+                    domains leave reset on the second or third rising edge of their
+                    clock after rst_n rises, each beam and the core side of each link
+                    on the fifth or sixth core_clk edge, and the fe_clkn side of each
+                    link as given below the table.
 link soft reset n   The lanes of link n are ignored and the words of the link held in
                     the chip are lost. After release the link accepts beats from its
                     first idle beat, and beam n receives a resynchronisation word before
@@ -160,6 +172,19 @@ output path         out_valid falls on a rising edge of rec_clk, in the output w
                     the merge waits. After release out_valid stays low for at least one
                     beat before the first record.
 ==================  ====================================================================
+
+rst_n reaches the beams and the links through the core domain's soft
+reset requests, which load on the third or fourth rising edge of
+core_clk after rst_n rises, and each then passes a synchronizer of its
+own. The fe_clkn side of a link leaves reset on the second or third
+falling edge of fe_clkn after that core_clk edge. This can be the fifth
+falling edge of fe_clkn after rst_n rises or a later one, and it comes
+within 64 ns of rst_n rising (four core_clk and three fe_clkn periods).
+The link takes beats from the falling edge on which its fe_clkn side
+leaves reset. An idle beat sampled 64 ns or more after rst_n rises is
+therefore taken. An idle beat on the fourth falling edge can be missed,
+and with it the marker that follows, so that the link misses that
+marker's group.
 
 The output path reset may cut a record short, but no beat with out_valid
 high carries altered data. out_fclk runs whenever rec_clk runs, in reset
@@ -181,7 +206,7 @@ Port                 Dir    Width   Function
 core_clk             in     1       core clock
 rst_n                in     1       beam reset, asserted asynchronously, released synchronously by the top
 in_word[31:0]        in     32      TDC word, valid when in_valid is high
-in_valid             in     1       one word per cycle at most
+in_valid             in     1       one word per cycle at most (section 2.3)
 in_shot[31:0]        in     32      latest shot group number, chip-wide
 rec_data[63:0]       out    64      record, or bound while rec_valid is low
 rec_valid            out    1       one record per cycle at most
@@ -218,16 +243,23 @@ Type   Meaning at the beam
 00     hit
 01     transmit marker
 10     reserved word from the link, dropped and counted
-11     resynchronisation from the top (bits [29:0] zero): the link lost
-       framing, was reset, or missed a shot group. The beam drops and
+11     resynchronisation from the top (bits [29:0] zero): the link became
+       active, lost framing, or missed a shot group. The beam drops and
        counts hits until its next marker.
 =====  ========================================================
 
-The top sends a resynchronisation word to link n's beam when the link's
-soft reset is released, when the link loses framing, and when a group
-window closes without a marker of the link while LINK_EN[n] is 1, which
-also counts in MISSED_GROUP[n]. Hits dropped while the beam waits for
-its marker count in CNT_NO_MARKER.
+The top sends a resynchronisation word to link n's beam when the link
+becomes active (LINK_EN[n] at 1 and the link out of reset, after rst_n
+too), when an active link loses framing, and when a group window closes
+without a marker of an active link. A marker of the link that arrives in
+the cycle in which the window expires is the exception. It opens the
+next group, and MISSED_GROUP[n] counts, but no resynchronisation word is
+sent, because that marker reaches the beam first and a later
+resynchronisation word would only drop the new group's hits.
+MISSED_GROUP[n] counts every group that closes without the link's marker
+while LINK_EN[n] is 1. CNT_RESYNC therefore reads 1 after rst_n on a
+beam whose link is enabled, once fe_clkn of the link runs. Hits dropped
+while the beam waits for its marker count in CNT_NO_MARKER.
 
 2.2 Records and bounds
 ----------------------
@@ -247,6 +279,8 @@ others     zero
 The beam may assert rec_valid in cycle t only if rec_ready was high in
 cycle t-2. rec_ready high in one cycle entitles the beam to exactly one
 record. The top's four-entry buffer per beam sustains one record per cycle.
+In release 2.0 the bound stays below every record that the beam still
+holds, however long rec_ready is withheld (section 4).
 
 2.3 Register access
 -------------------
@@ -255,8 +289,11 @@ The top raises cfg_sel with cfg_write, cfg_addr and cfg_wdata, and holds
 them until the cycle in which the beam raises cfg_ack. cfg_sel is low in
 the cycle after cfg_ack. cfg_rdata is valid in the cycle of cfg_ack. An
 access ends within 12 cycles. A calibration table access waits for a
-cycle in which the pipeline does not read the SRAM, which comes at least
-every four cycles.
+cycle in which the pipeline does not read the SRAM. The pipeline reads
+it for every hit and marker, so the access waits for as long as hits and
+markers arrive in every cycle. The wait of at most four cycles and the
+end within 12 cycles hold while hits and markers arrive at least two
+cycles apart, as the top sends them.
 
 2.4 BIST
 --------
@@ -293,17 +330,21 @@ Address     Name             Acc   Reset       Fields
 0x003       BEAM_MASK        RW    0x0000000F  [3:0] beams whose bounds the top merge respects
 0x004       SHOT_WINDOW      RW    0x00000403  [15:0] group window in core_clk cycles (1027 is 8.7 us)
 0x005       SHOT             RO    0           latest group number
-0x006       BIST_CTRL        RW    0           [0] start (write 1), [1] busy, [2] done, [3] refused
+0x006       BIST_CTRL        RW    0           [0] start (write 1, reads 0), [1] busy,
+                                               [2] done (cleared by a start), [3] refused (set
+                                               by a refused start, cleared by an accepted one)
 0x007       BIST_FAIL        RO    0           [19:0] sticky miscompares, bit 5b+s for beam b, SRAM s
 0x008       STATUS           RO    --          [3:0] link in reset, [7:4] beam in reset,
                                                [8] output path in reset, [12:9] link framed,
                                                [13] beam access refused (sticky, cleared by a read)
-0x010-013   FRAMING_LOSS[n]  RO    0           framing losses of link n
+0x010-013   FRAMING_LOSS[n]  RO    0           framing losses of link n (section 1.2)
 0x014-017   MISSED_GROUP[n]  RO    0           groups that link n missed
 0x018       TOP_STALE        RO    0           stale records released by the top merge
 0x019       TOP_DISCARD      RO    0           records discarded by the top merge
 0x01A       OUT_RECORDS      RO    0           records written into the output FIFO
 ==========  ===============  ====  ==========  ==================================================
+
+A BIST start while BIST_CTRL[1] is 1 is ignored.
 
 4 Merge order
 =============
@@ -327,9 +368,10 @@ ambiguous. Shots are grouped in epochs of 64 (the epoch changes when
 s[31:6] changes). In a beam, a record that was written into its channel
 FIFO before the start of the previous epoch, or held in a prefetch buffer
 or node buffer across two epoch changes, is discarded when it reaches a
-node input. At the top, where the full shot is known, a record 120 or more
-shots behind is discarded, and a bound 120 or more behind is held at 120
-behind.
+node input. In release 2.0 a record held so at the partition port is
+discarded without waiting for rec_ready. At the top, where the full shot
+is known, a record 120 or more shots behind is discarded, and a bound 120
+or more behind is held at 120 behind.
 
 All stale flags compared in one cycle are taken against the same shot
 number, so a record that turns stale never passes a smaller key of the
@@ -346,7 +388,8 @@ beams' records wait meanwhile. Those that pass two epoch changes in
 their beam or 120 shots at the top are discarded and counted
 (CNT_DISCARD, TOP_DISCARD), and the rest leave once they are stale,
 about 65 shots after their own shot. Every record that leaves keeps the
-order of full shot, TOF and in_gate across all beams in BEAM_MASK.
+order of full shot, TOF and in_gate across all beams in BEAM_MASK, apart
+from equal keys around a gate write (section 7).
 Clearing the beam's bit in BEAM_MASK releases the others at once.
 
 5 Beam registers
@@ -369,13 +412,14 @@ Address     Name              Acc   Reset      Fields
 0x012       CNT_RESERVED      RO    0          reserved words dropped
 0x013       CNT_RESYNC        RO    0          resynchronisation words
 0x014       CNT_NO_MARKER     RO    0          hits dropped while waiting for a marker
-0x015       CNT_DISABLED      RO    0          words dropped while disabled
+0x015       CNT_DISABLED      RO    0          hits and markers dropped while disabled
 0x016       CNT_STALE         RO    0          stale records released by the beam root
 0x017       CNT_DISCARD       RO    0          records discarded by the epoch rule
 0x018-01B   CNT_WM_DROP[c]    RO    0          out-of-gate hits dropped at the watermark
 0x01C-01F   CNT_FULL_DROP[c]  RO    0          hits dropped at a full FIFO
 0x040-07F   GATE              RW    0          channel c gate g: start at 0x40+16c+2g, stop at 0x41+16c+2g,
-                                               [22:0] in TOF units
+                                               [22:0] in TOF units. Gates g of GATES and above read 0 and
+                                               ignore writes
 0x200-3FF   CAL               RW    --         [15:0] calibration of channel a[8:7], fine code a[6:0],
                                                as a fraction of Tc in units of 2^-16
 ==========  ================  ====  =========  ==================================================
@@ -398,12 +442,14 @@ Stage      Work
 =========  ==================================================================
 decode     type, channel, coarse, fine
 extend     40-bit coarse count, whose upper 19 bits increment when the 21-bit
-           coarse count falls
+           coarse count falls. Only hits and markers step the extension, and
+           the coarse field of a type 10 or 11 word is ignored
 calibrate  read {channel, fine} from the calibration SRAM, a 16-bit fraction of Tc
 correct    T = {coarse, fraction} minus the channel delay, or the marker delay
-tag        a marker loads the shot register from in_shot and stores its T;
-           a hit gets TOF = (T - T_marker) in units of Tc/128 (T bits [..:9]),
-           saturated at 2^23-1, with negative values clamped to zero
+tag        a marker loads the shot register from in_shot and stores its T,
+           and a hit gets TOF = bits [31:9] of T - T_marker, which is the
+           difference rounded down to units of Tc/128, saturated at 2^23-1,
+           with negative values clamped to zero
 gate       in_gate = 1 when any enabled gate g of the channel has start <= TOF < stop
 admit      drop or write into the channel FIFO
 =========  ==================================================================
@@ -412,7 +458,9 @@ Admission, in order of precedence: a hit while the beam is disabled is
 dropped and counted in CNT_DISABLED (markers too); a hit while waiting for
 a marker in CNT_NO_MARKER; a hit at a full FIFO in CNT_FULL_DROP; an
 out-of-gate hit at a FIFO level at or above WATERMARK in CNT_WM_DROP. The
-level counts the words in the SRAM FIFO.
+level counts the words in the SRAM FIFO. Reserved and resynchronisation
+words count in CNT_RESERVED and CNT_RESYNC whether the beam is enabled
+or not.
 
 The beam waits for a marker after reset, after a type 11 word, and after
 CTRL.enable rises.
@@ -423,10 +471,11 @@ CTRL.enable rises.
 The beam's bound is computed from the last word that left the pipeline
 (hit or marker). Its TOF is that word's TOF less the largest channel delay
 rounded up to TOF units, less 128 (one Tc), clamped at zero; its shot is
-that word's shot, and its in_gate bit is 0. After a marker, and while
-waiting for a marker, the bound is {in_shot[7:0], 0, 0}. An empty channel
-presents the beam's bound. A channel with a SRAM read in flight and an
-empty prefetch buffer presents the key that it last released, as a bound.
+that word's shot, and its in_gate bit is 0. After a marker the bound is
+{shot[7:0] of that marker, 0, 0}. While the beam waits for a marker it
+is {in_shot[7:0], 0, 0}. An empty channel presents the beam's bound. A
+channel with a SRAM read in flight and an empty prefetch buffer presents
+the key that it last released, as a bound.
 When CTRL.flush is 1, or CTRL.enable is 0, and the pipeline holds no
 word, an empty channel presents the no-bound flag. A bound that has lived
 through two epoch changes without a new word is held at
@@ -462,7 +511,9 @@ written in traffic                  stage for WATERMARK) after the cycle of its 
                                     flight at that time the order is free, so it sees the old or the
                                     new value. A gate's start and stop are separate registers, so a gate
                                     that must change as a whole is disabled in GATE_EN while it is
-                                    rewritten.
+                                    rewritten. Two hits of one channel with equal shot and TOF on
+                                    either side of the write leave in arrival order, whatever their
+                                    in_gate bits.
 BIST and functional use             A start is refused, with BIST_CTRL[3] set, unless every beam is out
                                     of reset and has CTRL.enable 0. While bist_en is high no functional
                                     SRAM access occurs. A word in a beam's pipeline is dropped and the

@@ -138,17 +138,34 @@ link soft reset n       link n capture and assembly (fe_clkn), both   the shot u
 (CTRL[n])               sides of its link FIFO, its forwarding stage
 beam soft reset b       every register of u_beamb, so its CTRL is     the top's port buffer for beam b, the SRAM
 (CTRL[4+b])             0 and the beam is disabled after release      contents, the other beams
-output path             serializer and output registers (rec_clk),    the merge, which waits while the write side
-(CTRL[8])               both sides of the output FIFO                 refuses writes
+output path             the records in the output FIFO, which the     the merge, which waits while the write side
+(CTRL[8])               read side steps over, and out_valid and       refuses writes, and both FIFO pointers, which
+                        out_data after the record on the link         are not reset
 ======================  ============================================  ==============================================
 
-rst_n is asserted asynchronously in every domain and released in each
-through a two-stage synchronizer, on the second or third rising edge of
-that domain's clock after rst_n rises. A domain whose clock is stopped
-enters reset all the same and leaves it two edges after its clock starts.
-Because the output registers are cleared asynchronously, the record on
-the output link when rst_n falls is cut at an arbitrary point, and the
-recorder must treat it as lost.
+rst_n is asserted asynchronously in every domain. The core_clk and
+rec_clk domains are released through two-stage synchronizers of their
+own, on the second or third rising edge of their clock after rst_n
+rises. A domain whose clock is stopped enters reset all the same and
+leaves it two edges after its clock starts. Because the output registers
+are cleared asynchronously, the record on the output link when rst_n
+falls is cut at an arbitrary point, and the recorder must treat it as
+lost.
+
+The beams and the links are released through the core domain's soft
+reset request registers (link_hold_n and beam_hold_n in the reset
+control), which core_rst_n clears and which load one core_clk edge after
+its release, on the third or fourth edge. Each request then passes a
+synchronizer of its own. A beam and the core side of a link leave reset
+on the fifth or sixth core_clk edge. The fe_clkn side of a link leaves
+reset on the second or third falling edge of fe_clkn after its request
+loads. That can be the fifth falling edge of fe_clkn after rst_n rises
+or a later one, and it comes within 64 ns of rst_n rising (four core_clk
+and three fe_clkn periods). The link takes beats from the falling edge
+on which its fe_clkn side leaves reset, so a front end's idle beat is
+taken if it is sampled 64 ns or more after rst_n rises. An idle beat on
+the fourth falling edge is missed in a fraction of clock phases, and the
+marker after it is then lost and its group missed.
 
 A link soft reset enters the fe_clkn side through a reset synchronizer
 and the core side on the next core_clk edge. Words in the receiver and
@@ -163,20 +180,25 @@ records already in the top's port buffer for the beam merge normally.
 The beam shows the no-bound flag on its port, so it holds no other beam
 back.
 
-The output path reset follows a handshake, so that a record can be cut
-short but never altered. The request is raised in core_clk, and from that
-cycle the output FIFO's write side refuses writes and the top root waits.
-The request crosses to rec_clk through a two-stage synchronizer. On the
-next rec_clk edge out_valid goes low, and on the edge after it the
-serializer, the output registers and the FIFO read side clear
-synchronously and an acknowledge is raised. The acknowledge crosses back
-to core_clk, where the write side clears. Release runs the same way. The
-rec_clk side leaves reset once the release has crossed, and the write
-side accepts writes once the lowered acknowledge has crossed back. The
-records in the output FIFO are lost. After release out_valid stays low
-for at least one beat before the first record. If rec_clk is stopped the
-request is never acknowledged and the write side keeps refusing, which
-holds the merge until rst_n or the clock returns.
+The output path reset follows a handshake, so that no beat with
+out_valid high carries altered data. The request is raised in core_clk
+on the edge after CTRL[8] is set, and from that cycle the output FIFO's
+write side refuses writes and the top root waits. The request crosses to
+rec_clk through a two-stage synchronizer. The serializer sends the
+record on the link to its end and drops out_valid on the next rec_clk
+edge, and out_data goes to 0 on the edge after it. From then on the
+serializer steps the FIFO's read pointer over one entry per rec_clk
+cycle, up to 32 entries, and it raises the acknowledge on the edge after
+the FIFO is empty. The acknowledge crosses back to core_clk. The output
+path reset never resets either side of the FIFO, so that every pointer
+change stays a single Gray step. Release runs the same way. The request
+falls once CTRL[8] is 0 and the acknowledge has arrived, the serializer
+resumes and lowers the acknowledge once the fall has crossed to rec_clk,
+and the write side accepts writes once the lowered acknowledge has
+crossed back. The records in the output FIFO are lost. After release
+out_valid stays low for at least one beat before the first record. If
+rec_clk is stopped the request is never acknowledged and the write side
+keeps refusing, which holds the merge until rst_n or the clock returns.
 
 3.4 Ports in reset
 ------------------
@@ -221,7 +243,7 @@ Reset                   Slowest clock cleared  Minimum length      Time
 rst_n                   fe_clkn, rec_clk       2 cycles            20 ns
 link soft reset n       fe_clkn                2 cycles            20 ns
 beam soft reset b       core_clk               5 cycles            42.4 ns
-output path             rec_clk                8 cycles            80 ns
+output path             rec_clk                44 cycles           440 ns
 ======================  =====================  ==================  =========
 
 The lengths are derived as follows.
@@ -246,13 +268,16 @@ credit that the top granted before the reset has expired from the top's
 count of records in flight when the beam leaves reset, so the beam starts
 with no credit outstanding.
 
-The output path reset must complete its handshake. The request reaches
-rec_clk within three rec_clk edges (one edge of phase and two of
-synchronizer), out_valid falls on the fourth edge, and the logic clears
-on the fifth. The acknowledge reaches core_clk within three core_clk
-cycles (25.4 ns, less than three rec_clk cycles). The total is under
-eight rec_clk cycles. The core side holds the request until it is
-acknowledged, so a shorter request is stretched to this length.
+The output path reset must complete its handshake (section 3.3). The
+request is raised on the core_clk edge after the write (8.5 ns) and
+reaches rec_clk within three rec_clk edges (one edge of phase and two of
+synchronizer). The record on the link ends within three more edges, and
+out_valid falls on the fourth. The read side then steps over at most 32
+entries, one per edge, and the acknowledge rises on the edge after. It
+reaches core_clk within three core_clk cycles (25.4 ns). The total is
+3 + 4 + 32 + 1 = 40 rec_clk cycles and 33.9 ns, under 44 rec_clk cycles.
+The core side holds the request until it is acknowledged, so a shorter
+request is stretched to this length.
 
 Soft resets are written over SPI, so the shortest soft reset that the
 pins can produce is two back-to-back writes of CTRL, one frame apart
@@ -321,15 +346,20 @@ it from a word register at the link FIFO's read side, and the shot unit
 registers its decisions once more before it drives the words and the
 group number, so that a marker and its group number arrive together.
 
-The top sends a resynchronisation word (type 11, bits [29:0] zero) to a
-link's beam after the link's soft reset is released, after the link
-loses framing, and when a group window closes without the marker of an
-active link (enabled and out of soft reset). Every group that closes
-without the marker of a link whose LINK_EN bit is 1 is counted in
-MISSED_GROUP[n], while the link is in soft reset too (release 1.2; in
-earlier releases a link in soft reset counted none). Reserved words from the link
-reach the beam as type 10. After a resynchronisation word, after its own
-reset and after CTRL.enable rises, a beam drops and counts hits
+The top sends a resynchronisation word (type 11, bits [29:0] zero) to
+link n's beam when the link becomes active (LINK_EN[n] at 1 and the link
+out of reset, after rst_n too), when an active link loses framing, and
+when a group window closes without a marker of an active link. A marker
+of the link that arrives in the cycle in which the window expires is the
+exception. It opens the next group, and MISSED_GROUP[n] counts, but no
+resynchronisation word is sent (resync_pending in the shot unit),
+because that marker reaches the beam first and a later resynchronisation
+word would only drop the new group's hits. MISSED_GROUP[n] counts every
+group that closes without the link's marker while LINK_EN[n] is 1, while
+the link is in soft reset too (release 1.2; in earlier releases a link in
+soft reset counted none). Reserved words from the link reach the beam as
+type 10. After a resynchronisation word, after its own reset and after
+CTRL.enable rises, a beam drops and counts hits
 (CNT_NO_MARKER) until its next marker, with its bound at
 {in_shot[7:0], 0, 0}. No beam can then tag a hit with the shot or
 marker time of a fire whose marker it missed.
@@ -399,8 +429,9 @@ code-density calibration is. The table loaded over SPI must meet this.
 The beam's bound is taken from the last word that left the pipeline, hit
 or marker. Its TOF is that word's TOF less the largest channel delay
 rounded up to TOF units, less 128 units (one Tc), clamped at zero. Its
-shot is that word's shot and its in_gate bit is 0. After a marker, and
-while the beam waits for a marker, the bound is {in_shot[7:0], 0, 0}.
+shot is that word's shot and its in_gate bit is 0. After a marker the
+bound is {shot[7:0] of that marker, 0, 0}. While the beam waits for a
+marker it is {in_shot[7:0], 0, 0}.
 
 The derivation is short. The TDC sends words in the order of their raw
 coarse count and fine code, so a later word w of the same beam has a
@@ -556,20 +587,21 @@ block Metal1 to Metal4, so the band carries the pipeline, the calibration
 SRAM at the west end with its pin edge toward the band's centre, and the
 merge tree at the east end.
 
-The pins are placed as listed below, for the unmirrored partition.
+The signal pins lie on Metal3 and are placed as listed below, for the
+unmirrored partition.
 
 =============  ==================================================  ================================
 Edge           Ports                                               Position
 =============  ==================================================  ================================
 west           in_word, in_valid, in_shot, cfg, BIST, beam_id      centred on the edge
-east           core_clk, rst_n, rec_data, rec_valid, rec_ready,    southern part of the edge
-               test_mode, scan_en, scan_in, scan_out
+east           core_clk                                            middle of the edge
+east           rec_data, rec_valid, rec_ready, then rst_n          above core_clk
+east           test_mode, scan_en, scan_in, scan_out               below core_clk
 =============  ==================================================  ================================
 
-The east pins sit toward the south edge, so that after the MX, R180 and MY
-placements of section 7.2 the record and clock pins of all four copies
-meet at the centre of the 2 x 2 block, where the clock trunk and the
-record channel cross.
+The middle of the east edge keeps its place under the MX, R180 and MY
+placements of section 7.2, so the clock pins of the two copies in a row
+face each other across the centre channel at the middle of the row.
 
 Placed utilization is the placed instance area, macros included, over
 the core area, as the placer reports it. The core is set as an area, so
@@ -695,8 +727,8 @@ places it.
 --------------
 
 The core tree runs from the north pad down the centre channel to the four
-partition clock pins, which meet at the centre of the block, and out
-along the strips to the top's registers. Insertion from the pad to
+partition clock pins, which face the channel in pairs at the middle of
+each row (section 7.1), and out along the strips to the top's registers. Insertion from the pad to
 any core register or SRAM clock pin is at most 6.0 ns through the
 hierarchy, and skew at most 0.8 ns. The top tree delays its own sinks by
 the partitions' internal insertion, taken from their timing views. The
@@ -853,25 +885,49 @@ edges. In the strips, TopMetal1 straps carry the supply from TopMetal2
 down to the rails. Wide TopMetal2 lines keep 5 um apart where they run
 side by side for more than 50 um, in the stripes and the ring alike.
 
-The planned grid is given below.
+The grid is given below. The spacing is the gap between the VDD and VSS
+lines of a pair, and the pair pitch the distance from one VDD line to the
+next.
 
-============================  =========  =========  ===============
-Layer and use                 Width      Spacing    Pair pitch
-============================  =========  =========  ===============
-TopMetal2 stripes, top        20 um      10 um      120 um
-core ring, each line          20 um      5 um
-TopMetal1 stripes, partition  6 um       4 um       50 um
-Metal5 straps over SRAMs      4 um       2 um       30 um
-============================  =========  =========  ===============
+==================================  =========  =========  ===============
+Layer and use                       Width      Spacing    Pair pitch
+==================================  =========  =========  ===============
+TopMetal2 stripes, top              10 um      20 um      60 um
+TopMetal1 straps, top strips        4 um       21 um      50 um
+core ring, TopMetal1 and TopMetal2  20 um      5 um
+TopMetal1 stripes, partition        2.2 um     35.6 um    75.6 um
+Metal5 straps over SRAMs            2.0 um     8.0 um     20 um
+Metal1 rails, both levels           0.44 um    3.34 um    7.56 um
+==================================  =========  =========  ===============
 
 The static IR drop limit of 3% per rail is shared as 2.0% at the top and
 1.0% in a partition, because the drops add. A partition cell sees the
-top's drop at its TopMetal1 pins plus the partition's own. The top takes
-the larger share because its current crosses up to 1.8 mm of TopMetal2
-from the ring to the centre of the block, while a partition's current
-crosses only the pitch of its own stripes. The measured drops are kept in
-the run records.
+top's drop at its TopMetal1 pins plus the partition's own. The split
+follows from the grid. A line that is fed at both ends and loaded evenly
+drops i r L^2 / 8 at its middle, where i is its current and r its
+resistance per unit length and L the distance between its feeds. The
+top's IR check after placement takes 52 mW per partition and 274 mW for
+the chip, about 25 mA per mm2 at 1.2 V over either level, and with the
+kit's sheet resistances the longest line of each layer drops as follows.
 
+===================================  ===========  ==========  ==========  =========
+Line                                 Sheet        Fed every   Band        Drop
+                                     (ohm/sq)                 served
+===================================  ===========  ==========  ==========  =========
+Metal1 rail, partition               0.135        75.6 um     3.78 um     0.02 mV
+TopMetal1 stripe, partition          0.021        60 um       75.6 um     0.01 mV
+TopMetal2 stripe, top, ring to ring  0.0145       3,206 um    60 um       2.8 mV
+===================================  ===========  ==========  ==========  =========
+
+A partition's current crosses at most 38 um of rail and 30 um of stripe
+before it reaches the top's TopMetal2, so its own grid drops less than
+0.01% of 1.2 V. The top's stripes alone drop 0.24% over 1.6 mm from the
+ring to the middle of the core, and the current of the whole core
+reaches them through the ring from six VDD and six VSS pads, which the
+estimate leaves out and which the IR check shows to be the larger part
+(1.62% on VDD for the top grid after placement). The top therefore takes
+2.0%, and the partition's 1.0% leaves margin for its via stacks and for
+local peaks of current. The measured drops are kept in the run records.
 
 10 Scan
 =======
@@ -1067,8 +1123,9 @@ began to work out the stale flag of the key that it takes (section 5.4).
 
 Release 2.0 lowers the power of both levels at the sign-off workload
 and keeps the function of release 1.2 at every pin and interface
-register. The figures of this section come from sign-off's power check
-on the 1.2 layouts, in the clean make signoff of commit a0cf3d6 (runs
+register, apart from the partition port change of section 13.6. The
+figures of this section come from sign-off's power check on the 1.2
+layouts, in the clean make signoff of commit a0cf3d6 (runs
 ttm_beam-eco2 and ttm_top-eco2). The run record is runs/power_1v2.rst,
 made by scripts/power_units.py from the run's figures and instance
 table.
@@ -1170,10 +1227,11 @@ against 103.13 mW (82.50 mW goal).
 13.4 Gates in release 2.0
 -------------------------
 
-The 2.0 RTL is that of 1.2 with the patch gated/rtl.patch. It places 55
-gates in each partition and 93 more in the top, beside the output FIFO's
-32 of 1.0. Every gated register keeps its name, and its gate's enable is
-its load condition of 1.2.
+The 2.0 RTL is that of 1.2 with the patches gated/rtl.patch and
+gated/port_bound.patch (section 13.6). The first places 55 gates in each
+partition and 93 more in the top, beside the output FIFO's 32 of 1.0.
+Every gated register keeps its name, and its gate's enable is its load
+condition of 1.2.
 
 =========================  =====  ===========================================================
 Unit                       Gates  Registers behind gates
@@ -1210,7 +1268,8 @@ bound on its record output while out_write was low, where the output
 FIFO never stores it. The merge node's parameter BOUND is 0 at the top
 root, which then has no bound registers.
 
-Release 2.0 is proven against the 1.2 RTL by make gated-proofs, in CI.
+Release 2.0 is proven against the 1.2 RTL with the port change of
+section 13.6 by make gated-proofs, in CI.
 The partition and each gated module of the top are compared register by
 register, a gate standing for the enable of its registers, with scan_en
 at 0 and the resets held inactive. ttm_beam, ttm_top and the decode
@@ -1248,3 +1307,20 @@ and channels of section 7.2 unchanged (centre channel 100 um, row gap
 east and west edges, 2,919 um long between the corners, still hold their
 36 pad sites of 80 um each (31 and 28 of them pads), so the die can lose
 at most another 39 um of height before a site is lost.
+
+13.6 Partition port in release 2.0
+----------------------------------
+
+Release 2.0 changes the partition port. A record at the root of the
+partition's merge tree that has been held across two epoch changes is
+dropped at once and counted in CNT_DISCARD, without waiting for a credit
+(rec_ready). In releases 1.0 to 1.2 it waits for a credit and is dropped
+on the pop. Held so through a long credit stall, its key stands as the
+port's bound with shot bits [31:8] rebuilt from the present in_shot, so
+256 shots after the key was taken the port shows a bound 256 shots ahead
+of records that the beam still holds. In 2.0 the root holds no record
+beyond two epoch changes, and the bound stays below every record still
+held however long the credit is withheld.
+
+This is the one change of function in release 2.0. The proofs of
+section 13.4 take the 1.2 sources with this change as their reference.
