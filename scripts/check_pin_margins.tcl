@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------
-# check_pin_margins.tcl  Lane and output pin margins per corner
+# check_pin_margins.tcl  Lane, output and SPI pin margins per corner
 # ----------------------------------------------------------------
 
 source scripts/check_common.tcl
@@ -8,6 +8,7 @@ source scripts/check_common.tcl
 set mismatch_limit 0.8
 set spread_limit   0.6
 set window_limit   1.0
+set latency_limit  35.0
 # Window that the lanes' input delays leave either side of the falling
 # edge; a lane's setup and hold slack is its margin within it
 set lane_window    1.8
@@ -99,6 +100,131 @@ foreach port $outputs {
     set early [get_property [get_ports $port] arrival_min_$edge]
     set offsets($port,$edge) [list [expr {$early - $fclk_late}] [expr {$late - $fclk_early}]]
   }
+}
+
+# ----------------------------------------------------------------
+# spi_miso latency, with the constraints' derates
+# ----------------------------------------------------------------
+
+# spi_miso follows spi_sclk through core_clk registers, so its time after
+# the spi_sclk edge at the pins is taken in parts. The first is the time
+# from the pin after which every core_clk source edge captures the edge
+# in the first synchronizer register: the late data at D and the setup
+# time, less the early clock at that register. The SPI inputs' max delay
+# ignores clock latency, so the clock arrival is taken on its own.
+proc register_clock_pin {instance} {
+  return [get_pins -quiet -of_objects $instance -filter "is_register_clock == 1"]
+}
+
+set sclk_port [get_ports spi_sclk]
+set first_register ""
+array set sclk_parts {}
+foreach edge {rise fall} {
+  set registers {}
+  foreach end [find_timing_paths -from $sclk_port -${edge}_from $sclk_port -path_delay max \
+    -group_path_count 100 -endpoint_path_count 1] {
+    set instance [get_property [$end pin] instance]
+    if {[llength [register_clock_pin $instance]]} {
+      lappend registers $instance
+      set sclk_end $end
+    }
+  }
+  if {[llength $registers] != 1} {
+    fail "spi_sclk reaches [llength $registers] registers by its $edge, not one"
+  }
+  set register [lindex $registers 0]
+  if {$first_register eq ""} {
+    set first_register $register
+  } elseif {[get_full_name $register] ne [get_full_name $first_register]} {
+    fail "spi_sclk reaches another register by each edge"
+  }
+
+  # The board's driving cell is left out: the edge counts from the pin.
+  set points [get_property $sclk_end points]
+  set pin_point [lindex $points 0]
+  if {[get_full_name [get_property $pin_point pin]] ne "spi_sclk"} {
+    fail "the path of spi_sclk does not start at its pin"
+  }
+  set data  [expr {[get_property [lindex $points end] arrival] - [get_property $pin_point arrival]}]
+  set setup [ns [$sclk_end margin]]
+  set clock [get_property [register_clock_pin $first_register] arrival_min_rise]
+  set sclk_parts($edge) [list $data $setup [expr {-$clock}] [expr {$data + $setup - $clock}]]
+}
+
+# Late arrival at the spi_miso pin from the core_clk source edge that
+# launches its register
+set miso_port [get_ports spi_miso]
+set launch_register ""
+array set miso_arrival {}
+foreach edge {rise fall} {
+  set ends [find_timing_paths -to $miso_port -${edge}_to $miso_port -path_delay max]
+  if {![llength $ends]} {
+    fail "spi_miso has no $edge path from a register"
+  }
+  set end [lindex $ends 0]
+  set register [get_property [get_property $end startpoint] instance]
+  if {![llength [register_clock_pin $register]]} {
+    fail "spi_miso is not launched by a register"
+  }
+  if {$launch_register eq ""} {
+    set launch_register $register
+  } elseif {[get_full_name $register] ne [get_full_name $launch_register]} {
+    fail "spi_miso is launched by another register on each edge"
+  }
+  set miso_arrival($edge) [get_property [lindex [get_property $end points] end] arrival]
+}
+
+# The registers from the first synchronizer stage to the one that drives
+# spi_miso, each reached from the last within one core_clk edge. Only D
+# pins count, since paths into the scan data pins stay timed with scan_en
+# low and would give a shorter chain.
+proc next_registers {instance} {
+  set registers {}
+  foreach end [find_timing_paths -from [register_clock_pin $instance] -path_delay max \
+    -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$end pin]
+    set register [get_property $pin instance]
+    if {[get_name $pin] eq "D" && [llength [register_clock_pin $register]]} {
+      lappend registers $register
+    }
+  }
+  return $registers
+}
+
+set register_chain ""
+set chains [list [list $first_register]]
+array set reached [list [get_full_name $first_register] 1]
+for {set hop 1} {$hop <= 4 && $register_chain eq ""} {incr hop} {
+  set longer {}
+  foreach path $chains {
+    foreach register [next_registers [lindex $path end]] {
+      set name [get_full_name $register]
+      if {[info exists reached($name)]} {
+        continue
+      }
+      set reached($name) 1
+      lappend longer [concat $path [list $register]]
+      if {$name eq [get_full_name $launch_register]} {
+        set register_chain [lindex $longer end]
+      }
+    }
+  }
+  set chains $longer
+}
+if {$register_chain eq ""} {
+  fail "[get_full_name $launch_register] is not within 4 core_clk edges of [get_full_name $first_register]"
+}
+
+# One core_clk period for each register on the chain: the spi_sclk edge
+# can just miss the first register's capture edge, and each register
+# after it takes one edge more. Only a falling spi_sclk moves spi_miso,
+# but the later of the two edges is taken.
+set core_period [get_property [get_clocks core_clk] period]
+set core_edges  [llength $register_chain]
+set capture_late [expr {max([lindex $sclk_parts(rise) 3], [lindex $sclk_parts(fall) 3])}]
+array set miso_latency {}
+foreach edge {rise fall} {
+  set miso_latency($edge) [expr {$capture_late + $core_edges * $core_period + $miso_arrival($edge)}]
 }
 
 # ----------------------------------------------------------------
@@ -251,5 +377,41 @@ foreach port $outputs {
       "fall late" $window_limit [expr {$window_limit - $fall_late}]]
 }
 puts "out_fclk rising at its pin: early [format %.3f $fclk_early] ns, late [format %.3f $fclk_late] ns after the rec_clk edge"
+
+# ----------------------------------------------------------------
+# spi_miso latency
+# ----------------------------------------------------------------
+
+puts ""
+puts "spi_miso: valid time after an spi_sclk edge at the pins (limit $latency_limit ns), from"
+puts "the later spi_sclk edge's capture, $core_edges core_clk periods and the spi_miso launch."
+puts "Registers on the path:"
+foreach register $register_chain {
+  puts "  [get_full_name $register]"
+}
+rule
+row "%-38s %9s %9s" part "rise (ns)" "fall (ns)"
+rule
+foreach {name index} {
+  "spi_sclk pin to D, late"              0
+  "setup time"                           1
+  "less early clock at first register"   2
+  "spi_sclk pin to capture edge"         3
+} {
+  row "%-38s %+9.3f %+9.3f" $name [lindex $sclk_parts(rise) $index] [lindex $sclk_parts(fall) $index]
+}
+set periods [expr {$core_edges * $core_period}]
+row "%-38s %+9.3f %+9.3f" "$core_edges core_clk periods" $periods $periods
+row "%-38s %+9.3f %+9.3f" "core_clk edge to spi_miso pin, late" $miso_arrival(rise) $miso_arrival(fall)
+rule
+row "%-13s %-5s %9s %9s  %s" pin edge latency margin verdict
+rule
+foreach edge {rise fall} {
+  set margin [expr {$latency_limit - $miso_latency($edge)}]
+  row "%-13s %-5s %9.3f %9.3f  %s" spi_miso $edge $miso_latency($edge) $margin [judge [expr {$margin >= 0.0}]]
+}
+table_row spi_miso latency [list "" "" "" $miso_latency(rise) "" $miso_latency(fall) ""] \
+  [list "rise latency" $latency_limit [expr {$latency_limit - $miso_latency(rise)}] \
+    "fall latency" $latency_limit [expr {$latency_limit - $miso_latency(fall)}]]
 write_table
 finish "pin margins, corner $corner"

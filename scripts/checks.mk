@@ -257,6 +257,9 @@ checks-faults: $(CHECK_TOP_VIEWS) $(CHECK_SCAN_MODELS)
 	$(call check_expect_miss,pin_margins,^fe_lane0\[3\] .*FAIL,\
 		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/check_pin_margins_faults.tcl \
 		$(call layout_check,scripts/check_pin_margins.tcl,$(CHECK_SECONDS)))
+	$(call check_expect_miss,pin_margins_spi,^spi_miso +(rise|fall) .*FAIL,\
+		CHECK_CORNER=slow CHECK_FAULTS=tests/cases/check_pin_margins_spi_faults.tcl \
+		$(call layout_check,scripts/check_pin_margins.tcl,$(CHECK_SECONDS)))
 	$(call check_expect_miss,utilization_ttm_beam,^placed utilization .*FAIL,\
 		CHECK_LEVEL=ttm_beam CHECK_FAULTS=tests/cases/check_utilization_faults.tcl \
 		$(call layout_check,scripts/check_utilization.tcl,$(CHECK_SECONDS)))

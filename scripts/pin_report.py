@@ -10,11 +10,14 @@ import sys
 LANES = [f"fe_lane{link}[{bit}]" for link in range(4) for bit in range(8)] + [f"fe_valid{link}" for link in range(4)]
 LINKS = [f"link {link}" for link in range(4)]
 OUTPUTS = ["out_valid"] + [f"out_data[{bit}]" for bit in range(16)]
+LATENCIES = ["spi_miso"]
 
 
 def order(row):
-    """Lanes by link, each link's spread after its lanes, then outputs."""
+    """Lanes by link, each link's spread after its lanes, then outputs and latencies."""
     pin = row["pin"]
+    if pin in LATENCIES:
+        return (5, LATENCIES.index(pin))
     if pin in OUTPUTS:
         return (4, OUTPUTS.index(pin))
     if pin in LINKS:
@@ -28,7 +31,7 @@ def read_corner(path, corner):
         sys.exit(f"pin_report: no table {path}, so the check at {corner} did not finish")
     with open(path, newline="") as source:
         rows = list(csv.DictReader(source))
-    kinds = {"lane": LANES, "link": LINKS, "output": OUTPUTS}
+    kinds = {"lane": LANES, "link": LINKS, "output": OUTPUTS, "latency": LATENCIES}
     for kind, names in kinds.items():
         found = sorted(row["pin"] for row in rows if row["kind"] == kind)
         if found != sorted(names):
