@@ -181,7 +181,7 @@ T2     The tree's rate of one record per cycle is    medium    Assertions on the
        port buffer's room_popped stuck at 0 halves             burst with room in the output FIFO and a      the mutant), sign-off
        that port's rate and survives the mutant                backlog at every port, and fail below one     mutants of ttm_top-eco2
        check.                                                  record per cycle.
-P1     The chip's power goal ignores the output      high      The chip's goal is on power_mw less           sign-off ttm_top-gated        open
+P1     The chip's power goal ignores the output      high      The chip's goal is on power_mw less           sign-off ttm_top-gated        closed
        pads, which 2.0 cannot change. With every               pad_power_mw, at most 80% of 1.2's figure     (goals), 1.2 breakdown in
        partition at 14.4 mW, 98.3 mW for the chip              from the same check (82.50 mW of 103.13),     runs/power_1v2.rst
        leaves the top 40.7 mW, a cut of 10.15 mW               with power_mw itself below 122.93 mW; the
@@ -197,7 +197,7 @@ P3     Function against 1.2 was judged by the bench  medium    Gates only on reg
        rec_valid is low, and a quiet beam then                 the removed bound registers proved at the     in sign-off of both 2.0
        stalls the top root.                                    ports; no new enable on a port register or    levels
                                                                on the bound.
-P4     Two rows of the saving table save nothing at  low       The serializer and output registers stay as   runs/gated/power_2v0.rst,     open
+P4     Two rows of the saving table save nothing at  low       The serializer and output registers stay as   runs/power_2v0.rst,           closed
        the workload: the serializer loads in every             in 1.2; the bound registers were removed      saving by step against the
        rec_clk cycle, and the bound registers only             only after the 1.2 netlist was seen to hold   estimate of the
        matter if the 1.2 netlist still holds them.             them (32 at the top root).                    specification, section 13.3
@@ -212,8 +212,13 @@ twelve runs, dead_link among them. make gated-proofs passes in CI, and
 make gated-proofs-bad shows it failing on an inverted gate enable. The
 full sign-off run of the third 2.0 chip layout met P1's goals (67.14 mW,
 47.06 mW without the pads) and gave the saving by step that P4 asks for
-(runs/power_2v0.rst), but failed its clocks check. P1 and P4 stay open
-until a signed-off chip layout repeats them.
+(runs/power_2v0.rst), but failed its clocks check. P1 and P4 closed with
+the clean make signoff of commit fe18f3b, whose seventh 2.0 layout
+passed sign-off at both levels (ttm_beam-gated, 29 checks, and
+ttm_top-gated, 30 checks, goals among them): the partition draws
+8.05 mW (goal 14.4 mW), the chip 67.79 mW (goal below 122.93 mW) and
+47.90 mW without its pads (goal 82.50 mW), and the serializer and output
+FIFO draw what they drew in 1.2 (0.37 and 0.34 mW).
 
 Rows E4 to E7 and T2 closed with the clean make signoff of release 1.2
 (commit a0cf3d6), whose 1.2 levels passed sign-off with the bench's

@@ -537,9 +537,11 @@ Release 2.0 is a new layout of both levels from the gated RTL.
 the 2.0 databases, each made as in release 1.1 (section 1.4): the
 partition's slow and fast SPEF are its final extraction with the
 capacitance scaled by 1.12 and 0.88, and its Liberty view of each corner
-reads the matching file. The chip's database for the views is the one
-after its hold stage (hold.odb). The 2.0 views are not released yet:
-no manifest of them has been reproduced by a second clean build.
+reads the matching file. The chip's slow and fast SPEF are its final
+extraction scaled the same way, and its Liberty views read them. The
+chip's database for the views is the one after its hold stage
+(hold.odb). Two clean builds gave the same 26 SHA-256 sums, listed in
+runs/handoff_manifest_2v0.txt.
 
 1.9 Changes in release 2.0
 --------------------------
@@ -558,11 +560,14 @@ Die                3,966 x 3,559 um (3,966 x 3,589 um in 1.2). The pin order
                    east edges move with the shorter edge.
 Partition          LEF outline 1,452.96 x 1,179.36 um (1,452.96 x 1,194.48 um
                    in 1.2), pins in the same order and on the same edges.
-Power              The partition draws 7.91 mW at the sign-off workload
-                   (18.02 mW in 1.2). The chip's figure comes with its
-                   sign-off.
-Views              New LEF and Liberty views of the partition; its Liberty
+Power              The partition draws 8.05 mW at the sign-off workload
+                   (18.03 mW in 1.2), and the chip 67.79 mW (122.93 mW in
+                   1.2), 47.90 mW of it outside the pads.
+Views              New LEF and Liberty views of both levels; their Liberty
                    files are written from the scaled corner parasitics.
+Scan               Each partition's chain starts at the register nearest
+                   its scan_in pin, and the order of registers along every
+                   chain differs from 1.2's.
 Clock gates        The partition holds 55 clock gates and the top 125. In
                    shift (scan_en at 1) every gate is open, so scan behaves
                    as in 1.2.
@@ -837,7 +842,12 @@ A master that changes spi_mosi on the falling edge of spi_sclk and keeps
 the high and low times meets the spi_mosi times with margin, and the
 45 ns low time leaves at least 10 ns of spi_miso setup to the rising
 edge. These figures follow from the synchronizer cycles and the pad
-delays at the slow corner, and were not measured on the layout.
+delays at the slow corner. The spi_miso figure is also measured on the
+release 2.0 layout by the project's pin margin check, from a spi_sclk
+edge at its pin through the two synchronizer stages and miso_q to the
+spi_miso pin into 10 pF: 32.99 ns at the slow corner and 28.58 ns at
+the fast one. The other figures, and spi_miso on the layouts of
+releases 1.0 to 1.2, were not measured.
 
 5.3 Register addresses
 ----------------------

@@ -62,6 +62,10 @@ beam-gated, --record        12fa00e   sign-off     +0.424      0         +0.075 
 top-gated, full run         12fa00e   sign-off     +0.054      0         +0.015     0         clean       clocks: 10 pins 174 ps
 top-gated, slack, clocks    84e8802   sign-off     +0.055      0         -0.024     --        --          hold miss, scan path
 top-gated, slack, clocks    79d0757   sign-off     +0.042      0         +0.054     --        --          234 hold cells
+top-gated, slack            a01cd3e   sign-off     -0.464      -0.668    +0.072     --        --          scan_in to partition
+top-gated, slack, clocks    fe18f3b   sign-off     +0.055      0         +0.072     --        --          chain start at scan_in
+beam-gated, make signoff    fe18f3b   sign-off     +0.452      0         +0.085     0         clean       310,999, core 1,700,329, PASS
+top-gated, make signoff     fe18f3b   sign-off     +0.055      0         +0.072     0         clean       792,359, core 8,954,140, PASS
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 Release 1.1 is a functional ECO on the routed 1.0 databases (records
@@ -196,5 +200,9 @@ partition's sign-off run on the third layout (12fa00e, --record) passed
 29 checks. The chip's full run on that layout passed 29 checks, drc and
 goals among them, and failed its clocks check alone, and the fifth
 layout (79d0757) passed the chip's slack and clocks checks and
-every own check that does not read the GDS. None of these is a closing
-run.
+every own check that does not read the GDS. The sixth layout took the
+partition port change and missed setup on the chip's scan_in paths into
+the partitions, whose chains began 1.3 mm from the pin. The seventh
+starts each chain next to scan_in, and its clean make signoff (fe18f3b,
+--record) is the closing run of 2.0: SIGNOFF PASS at both levels, with
+every own check and the stricter antenna deck passing.

@@ -11,7 +11,8 @@ for 799 us at 118 MHz, at the typical corner with extracted wires. The
 1.2 figures are those of the clean make signoff of commit a0cf3d6 (run
 ttm_beam-eco2). The 2.0 partition's are those of its sign-off run with
 --record on the partition built by the flow of commit 12fa00e (run
-ttm_beam-gated, SIGNOFF PASS), whose GDS the later builds repeat. The
+ttm_beam-gated, SIGNOFF PASS), whose GDS the fourth and fifth builds
+repeat. The
 table below is the output of ``python3 scripts/power_units.py RUN
 --before RUN_1V2 --rows 15``, unchanged.
 
@@ -146,3 +147,114 @@ bound registers (step c, estimated at 0.2 mW at most) is part of the
 top merge's figure. The pads drew 0.28 mW more than in 1.2, and the
 serializer and output FIFO, which 2.0 leaves as they were, drew the
 same.
+
+3 Release layout
+================
+
+The figures above come from the third 2.0 layout. The release layout
+is the seventh, which adds the partition port change and the start of
+the partition's scan chain next to scan_in, and its clean make signoff
+of commit fe18f3b passed sign-off at both levels (runs ttm_beam-gated
+and ttm_top-gated, with --record). The 1.2 runs that the tables above
+compare against were not kept on this machine, so the tables below are
+the output of ``python3 scripts/power_units.py RUN --rows 15`` for each
+level alone, unchanged. The 1.2 figures are in runs/power_1v2.rst.
+
+::
+
+   Figure                      Value
+   power_mw                    8.053
+   clock_power_mw              2.520
+   sequential_power_mw         5.279
+   combinational_power_mw      0.121
+   macro_power_mw              0.133
+   pad_power_mw                0.000
+   leakage_power_mw            0.049
+   cell_area_um2               310999.046
+   core_area_um2               1700328.672
+   die_area_um2                1713562.906
+   workload_ns                 799237.880
+
+   Registers and clock gates by unit (instance table, 8.05 mW in all cells)
+   Unit                                Registers  Gates       mW
+   u_tree                                   1050     22    1.628
+   u_bound                                   123      1    0.522
+   u_regs                                    856      7    0.499
+   u_extend                                  129      2    0.462
+   u_correct                                  93      0    0.438
+   u_tag                                     142      2    0.357
+   u_decode                                   91      1    0.331
+   g_fifo[1]                                  88      5    0.194
+   g_fifo[2]                                  88      5    0.191
+   g_fifo[0]                                  88      5    0.187
+   g_fifo[3]                                  88      5    0.186
+   u_gate                                     38      0    0.166
+   u_bist                                     29      0    0.145
+   u_calib                                    16      0    0.069
+
+   Other cells by kind, largest first
+   Cell                                    Count       mW
+   sg13g2_buf_2                              358    1.062
+   sg13g2_buf_8                               50    0.750
+   sg13g2_buf_16                              10    0.340
+   sg13g2_buf_1                             1887    0.166
+   RM_IHPSG13_1P_512x16_c2_bm_bist             1    0.104
+   sg13g2_decap_8                          53739    0.043
+   sg13g2_inv_2                              347    0.030
+   RM_IHPSG13_2P_512x32_c2_bm_bist             4    0.029
+
+::
+
+   Figure                      Value
+   power_mw                    67.792
+   clock_power_mw              6.377
+   sequential_power_mw         8.694
+   combinational_power_mw      0.620
+   macro_power_mw              32.211
+   pad_power_mw                19.890
+   leakage_power_mw            0.086
+   cell_area_um2               792359.366
+   core_area_um2               8954140.205
+   die_area_um2                14114994.000
+   workload_ns                 799237.880
+
+   Registers and clock gates by unit (instance table, 35.58 mW in all cells)
+   Unit                                Registers  Gates       mW
+   u_top_merge                              2061     22    3.687
+   u_shot_unit                               330      3    1.448
+   u_reg_bus                                 249      2    0.890
+   u_serializer                               82      0    0.366
+   g_link[1]                                 364     11    0.357
+   g_link[2]                                 364     11    0.357
+   g_link[3]                                 364     11    0.355
+   g_link[0]                                 364     11    0.351
+   u_out_fifo                               2097     32    0.338
+   u_top_regs                                264     15    0.307
+   u_reset_ctrl                               57      0    0.284
+   u_bist_seq                                 54      3    0.095
+   u_spi                                      95      4    0.073
+   u_rec_reset                                 2      0    0.009
+
+   Other cells by kind, largest first
+   Cell                                    Count       mW
+   sg13g2_IOPadOut16mA                        30   19.825
+   sg13g2_buf_16                             197    1.831
+   sg13g2_buf_2                             6533    1.640
+   sg13g2_buf_8                             1625    1.495
+   sg13g2_buf_4                             4940    0.886
+   sg13g2_inv_16                              14    0.235
+   sg13g2_buf_1                             5973    0.229
+   sg13g2_inv_8                               57    0.169
+
+=========================  ==========  =============  ==============  =========
+Figure                     1.2         2.0, third     2.0, release    Goal
+=========================  ==========  =============  ==============  =========
+partition power_mw         18.03       7.91           8.05            14.4
+chip power_mw              122.93      67.14          67.79           < 122.93
+chip power without pads    103.13      47.06          47.90           82.50
+chip pad_power_mw          19.80       20.08          19.89           --
+=========================  ==========  =============  ==============  =========
+
+The release layout draws 0.14 mW more in each partition than the third
+(clock tree 2.38 to 2.52 mW) and 0.65 mW more at the chip. Every goal
+is met.

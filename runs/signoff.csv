@@ -43,18 +43,18 @@ ttm_beam-eco2,timed_endpoints,14664
 ttm_beam-eco2,wire_length_um,1.07939e+06
 ttm_beam-gated,bench_input_mhits_per_s,99.38
 ttm_beam-gated,bench_output_mrecords_per_s,24.99
-ttm_beam-gated,cell_area_um2,310052
+ttm_beam-gated,cell_area_um2,310999
 ttm_beam-gated,core_area_um2,1.70033e+06
 ttm_beam-gated,die_area_um2,1.71356e+06
 ttm_beam-gated,excepted_endpoints,0
 ttm_beam-gated,exceptions,5
-ttm_beam-gated,hold_slack_ns,0.074762
+ttm_beam-gated,hold_slack_ns,0.085451
 ttm_beam-gated,period_ns,8.474
-ttm_beam-gated,power_mw,7.90613
-ttm_beam-gated,setup_slack_ns,0.423878
-ttm_beam-gated,synth_cells,12949
+ttm_beam-gated,power_mw,8.05271
+ttm_beam-gated,setup_slack_ns,0.452226
+ttm_beam-gated,synth_cells,12932
 ttm_beam-gated,timed_endpoints,14765
-ttm_beam-gated,wire_length_um,1.01772e+06
+ttm_beam-gated,wire_length_um,1.03604e+06
 ttm_top,bench_input_mhits_per_s,99.38
 ttm_top,bench_output_mrecords_per_s,24.99
 ttm_top,cell_area_um2,832786
@@ -103,3 +103,20 @@ ttm_top-eco2,setup_slack_ns,0.030083
 ttm_top-eco2,synth_cells,26568
 ttm_top-eco2,timed_endpoints,29802
 ttm_top-eco2,wire_length_um,4.19744e+06
+ttm_top-gated,bench_input_mhits_per_s,99.38
+ttm_top-gated,bench_output_mrecords_per_s,24.99
+ttm_top-gated,cell_area_um2,792359
+ttm_top-gated,core_area_um2,8.95414e+06
+ttm_top-gated,die_area_um2,1.4115e+07
+ttm_top-gated,excepted_endpoints,4926
+ttm_top-gated,exceptions,19
+ttm_top-gated,hold_slack_ns,0.071882
+ttm_top-gated,max_delays_ns,8
+ttm_top-gated,multicycles,-1
+ttm_top-gated,period_ns,8.474
+ttm_top-gated,power_mw,67.7924
+ttm_top-gated,power_without_pads_mw,47.9024
+ttm_top-gated,setup_slack_ns,0.054943
+ttm_top-gated,synth_cells,20923
+ttm_top-gated,timed_endpoints,29828
+ttm_top-gated,wire_length_um,4.01911e+06
