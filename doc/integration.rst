@@ -846,8 +846,9 @@ delays at the slow corner. The spi_miso figure is also measured on the
 release 2.0 layout by the project's pin margin check, from a spi_sclk
 edge at its pin through the two synchronizer stages and miso_q to the
 spi_miso pin into 10 pF: 32.99 ns at the slow corner and 28.58 ns at
-the fast one. The other figures, and spi_miso on the layouts of
-releases 1.0 to 1.2, were not measured.
+the fast one. On the release 1.2 layout the same check gives 34.72 ns
+and 29.13 ns. The other figures, and spi_miso on the layouts of
+releases 1.0 and 1.1, were not measured.
 
 5.3 Register addresses
 ----------------------

@@ -1322,5 +1322,14 @@ of records that the beam still holds. In 2.0 the root holds no record
 beyond two epoch changes, and the bound stays below every record still
 held however long the credit is withheld.
 
+The port's rebuilt shot bits were the one place where a held key met
+the present shot without ageing. The other held keys of the partition
+age or are taken afresh: the beam bound is held at in_shot[7:0] - 64
+after two epoch changes, a prefetch buffer's released key serves only
+while its epoch tag is below two, its floor is worked out from the
+present shot, a node's buffered keys are discarded at two epoch changes,
+and a node's bound is held only in the cycles in which an input is
+dropped. At the top the port buffers keep the full shot of each key.
+
 This is the one change of function in release 2.0. The proofs of
 section 13.4 take the 1.2 sources with this change as their reference.
