@@ -66,6 +66,9 @@ top-gated, slack            a01cd3e   sign-off     -0.464      -0.668    +0.072 
 top-gated, slack, clocks    fe18f3b   sign-off     +0.055      0         +0.072     --        --          chain start at scan_in
 beam-gated, make signoff    fe18f3b   sign-off     +0.452      0         +0.085     0         clean       310,999, core 1,700,329, PASS
 top-gated, make signoff     fe18f3b   sign-off     +0.055      0         +0.072     0         clean       792,359, core 8,954,140, PASS
+beam-gated, release run     fe18f3b   release      +0.452      0         +0.085     0         clean       record 16 of 16 (12fa00e rows)
+top-gated, release run      fe18f3b   release      +0.055      0         +0.072     0         clean       no rows in that clone
+top-gated, release run      fe18f3b   release      +0.055      0         +0.072     0         clean       record 19 of 19
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 Release 1.1 is a functional ECO on the routed 1.0 databases (records
