@@ -69,6 +69,7 @@ top-gated, make signoff     fe18f3b   sign-off     +0.055      0         +0.072 
 beam-gated, release run     fe18f3b   release      +0.452      0         +0.085     0         clean       record 16 of 16 (12fa00e rows)
 top-gated, release run      fe18f3b   release      +0.055      0         +0.072     0         clean       no rows in that clone
 top-gated, release run      fe18f3b   release      +0.055      0         +0.072     0         clean       record 19 of 19
+beam-gated, release run     fe18f3b   release      +0.452      0         +0.085     0         clean       record 16 of 16
 =========================  ========  ===========  ==========  ========  =========  ========  ==========  ============================
 
 Release 1.1 is a functional ECO on the routed 1.0 databases (records
