@@ -186,10 +186,10 @@ therefore taken. An idle beat on the fourth falling edge can be missed,
 and with it the marker that follows, so that the link misses that
 marker's group.
 
-The output path reset may cut a record short, but no beat with out_valid
-high carries altered data. out_fclk runs whenever rec_clk runs, in reset
-too. STATUS[3:0], [7:4] and [8] read 1 from the cycle in which the reset
-is requested until the logic behind it has left reset.
+The output path reset lets the record on the link end before out_valid
+falls, so it never cuts a record short. out_fclk runs whenever rec_clk
+runs, in reset too. STATUS[3:0], [7:4] and [8] read 1 from the cycle in
+which the reset is requested until the logic behind it has left reset.
 While the core domain is in reset, SPI frames are ignored. A frame is
 accepted when spi_cs_n falls after the core domain has left reset.
 

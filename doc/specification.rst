@@ -293,7 +293,9 @@ resets overlap as follows.
 * rst_n clears CTRL, so it ends every soft reset, and a soft reset cannot
   be written while rst_n holds the core domain.
 * rst_n during an output path handshake clears both of its sides at
-  once, and the path leaves reset with the rec_clk domain.
+  once, and after rst_n the rec_clk side leaves reset with the rec_clk
+  domain, while the write side accepts writes after the eighth or ninth
+  core_clk edge after rst_n rises.
 * A link soft reset and the soft reset of its beam are independent. A
   resynchronisation word that falls due while the beam is in reset is not
   delivered, because the beam waits for a marker after its own reset.
@@ -308,8 +310,9 @@ resets overlap as follows.
 ----------
 
 The beam pipeline processes one word at a time, in order, and never
-stalls. The link delivers at most one word every four core_clk cycles,
-because a word takes 40 ns on the link. The stages are listed below, and
+stalls. A link averages one word every four core_clk cycles, because a
+word takes 40 ns on the link, and the top passes the words of a link to
+its beam at least two cycles apart. The stages are listed below, and
 the function of each is given in the Pokhara-TTM interface specification,
 section 6.1.
 
@@ -328,9 +331,9 @@ gate       in_gate from the GATES start and stop registers of the channel
 admit      drop policy and channel FIFO write
 =========  ================================================================
 
-The pipeline reads the calibration SRAM at most once every four cycles,
-so an SPI access to the table finds a free cycle within four cycles. The
-pipeline has priority.
+The pipeline therefore reads the calibration SRAM at most every second
+cycle, so an SPI access to the table finds a free cycle within four
+cycles. The pipeline has priority.
 
 4.2 Shot numbers and markers
 ----------------------------
